@@ -12,6 +12,8 @@ include flow/common/kit.mk
 include flow/pe/pe.mk
 -include flow/top/top.mk
 -include flow/checks/checks.mk
+-include flow/top/bonding.mk
+-include flow/handoff/handoff.mk
 
 .PHONY: help ci FORCE
 help:

@@ -129,3 +129,7 @@ load_ff = 10000
 [[goal]]
 figure = "bench_cycles_per_sample"
 max = 4.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 7728400
