@@ -33,12 +33,15 @@ set_divided_clock_latency $afe_clock_buffer
 # Repair slew, capacitance and fanout
 # The board's 10 pF lies beyond every output pad's Liberty limit and no buffer can drive it
 # either, so the repair runs without it. The repair also skips nets held by case analysis,
-# so test_mode and scan_en are freed for it, which buffers the scan enable and the chains.
-# Both are restored for timing.
+# so test_mode and scan_en are freed for it, which buffers test_mode and the chains; the
+# scan enable tree from scan stitching is kept as built. Both are restored for timing.
+# Fanout is held to the kit's 8 here too, since a long-wire buffer of this repair that drove
+# 11 loads stayed so to sign-off in top-signoff-5.
 step "repairing design rules"
 set_load 0 [all_outputs]
 unset_case_analysis [get_ports {test_mode scan_en}]
 estimate_parasitics -placement
+set_max_fanout 8 [current_design]
 repair_design -slew_margin 20 -cap_margin 20
 foreach port [all_outputs] {
   if {![string match ana_* [get_full_name $port]] && ![string match AV* [get_full_name $port]]} {

@@ -27,7 +27,7 @@ write_db $::env(TOP_OUT_ODB)
 
 # Extract and report the routed timing at the slow corner
 step "extracting parasitics"
-extract_routed $::env(TOP_OUT_SPEF)
+extract_routed $::env(TOP_OUT_SPEF_PREFIX) slow
 session_slack $report_path "func slow extracted"
 clock_report $report_path "extracted" [element_insertion]
 stage_report 6_2_detail_route_stage

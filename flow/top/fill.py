@@ -31,11 +31,15 @@ if step == "mark":
     for instance in top.each_inst():
         if instance.cell.name != "cis_afe":
             continue
-        # One micron wider all round, so that no fill touches the AFE's pins on its edge: the
-        # kit's fill stood against two of them on Metal3 (M3Fil.c) with the outline alone.
-        box = (instance.trans * db.Box(0, 0, um(width), um(height))).enlarged(um(1.0), um(1.0))
+        # The metals' mark is one micron wider all round, so that no fill touches the AFE's
+        # pins on its edge: the kit's fill stood against two of them on Metal3 (M3Fil.c) with
+        # the outline alone. Activ and GatPoly keep the outline, because a no-fill area wider
+        # than 400 um breaks GFil.i.
+        outline = instance.trans * db.Box(0, 0, um(width), um(height))
         for number, datatype in nofill:
+            box = outline if number in (1, 5) else outline.enlarged(um(1.0), um(1.0))
             top.shapes(layer(number, datatype)).insert(box)
+        box = outline
         marked += 1
         print(f"fill: AFE area {box.left * dbu:.2f} {box.bottom * dbu:.2f} {box.right * dbu:.2f} {box.top * dbu:.2f}")
     print(f"fill: marked {marked} AFE area as no-fill")
@@ -85,19 +89,31 @@ elif step == "activ":
     # by at most 2 nm: a first chip left 7,000 boxes a layer off the grid.
     grid = um(0.005)
 
+    # Fill the 800 um windows round the AFE more densely
+    # Those windows hold the empty AFE, and in top-signoff-5 the one from (1600, 1200) to
+    # (2400, 2000) came to 24.4% of Metal2 and 24.9% of Metal3 against 25%. Squares of 2 um
+    # go at the kit's least filler space of 0.42 um within 400 um of the AFE, and at 0.6 um
+    # elsewhere.
+    # The AFE's cell is empty, so its place comes from its no-fill mark on Metal1 in the top cell.
+    afe_windows = db.Region(top.shapes(layer(8, 23))).sized(um(400.0))
+    if afe_windows.is_empty():
+        raise SystemExit("fill: no AFE no-fill mark in the layout")
+
     def on_grid(value):
         return grid * int(round(value / grid))
 
     for number in (8, 10, 30, 50, 67):
-        for size, pitch in ((2.0, 2.6), (1.0, 1.5)):
+        for size, pitch, area in ((2.0, 2.42, "afe"), (2.0, 2.6, "all"), (1.0, 1.5, "all")):
             metal = db.Region()
             for datatype in (0, 2, 22):
                 metal.insert(db.Region(top.begin_shapes_rec(layer(number, datatype))))
             room = inside - metal.sized(um(0.5)) - db.Region(top.begin_shapes_rec(layer(number, 23)))
             if number == 8:
                 room -= logic.sized(um(0.5))
+            if area == "afe":
+                room &= afe_windows
             room.merge()
-            cell = layout.create_cell(f"metal_fill_{number}_{int(size * 10)}")
+            cell = layout.create_cell(f"metal_fill_{number}_{int(size * 10)}_{area}")
             cell.shapes(layer(number, 22)).insert(db.Box(0, 0, um(size), um(size)))
             top.fill_region(room, cell.cell_index(), db.Box(0, 0, um(pitch), um(pitch)),
                             db.Vector(um(pitch), 0), db.Vector(0, um(pitch)), None)

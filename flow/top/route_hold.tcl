@@ -6,7 +6,7 @@ set corner $::env(TOP_CORNER)
 set stage $::env(TOP_STAGE)
 read_top_views $corner
 read_db $::env(TOP_IN_ODB)
-set_top_rc
+set_top_rc $corner
 read_top_constraints $mode 1
 set_propagated_clock [all_clocks]
 protect_pads

@@ -20,11 +20,27 @@ proc route_with_antennas {name} {
   return $violations
 }
 
-# Extract the routed parasitics at nominal RC, write them, and annotate the timer from the
-# file, since extraction alone leaves it on the estimate
-proc extract_routed {spef} {
+# Extract the routed parasitics as sign-off does, write one SPEF for each corner, and annotate
+# the timer from the file of the session's corner, since extraction alone leaves it on the
+# estimate
+# A corner's file differs from the nominal one only in its capacitance unit.
+proc extract_routed {prefix corner} {
+  dict for {layer ohms} $::via_resistance {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-  write_spef $spef
-  read_spef $spef
+  write_spef ${prefix}_nominal.spef
+  set file [open ${prefix}_nominal.spef]
+  set text [read $file]
+  close $file
+  if {![regexp -line {^\*C_UNIT 1 PF$} $text]} {
+    error "extraction: ${prefix}_nominal.spef has no capacitance unit of 1 PF to scale"
+  }
+  dict for {name scale} $::corner_capacitance_scale {
+    set file [open ${prefix}_${name}.spef w]
+    puts -nonewline $file [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
+    close $file
+  }
+  read_spef ${prefix}_${corner}.spef
 }

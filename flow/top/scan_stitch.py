@@ -245,5 +245,64 @@ with open(os.path.join(os.environ["TOP_REPORT_DIR"], "4_2_scan_stitch.txt"), "w"
         for flop in flat:
             handle.write(clean(flop.getName()) + "\n")
 
+# Build the scan enable tree from its pad
+# scan_en reaches every scan flop, the elements and the clock gates' test enables, so it gets a
+# tree of its own as a clock net does: groups of at most 8 sinks, then of 4 buffers, each
+# buffer at the centre of what it drives, and one buffer at the pad's inner edge, which leaves
+# the pad a single short load. Its nets are kept from later repair.
+def split(nodes, size):
+    if len(nodes) <= size:
+        return [nodes]
+    xs = [point[0] for _, point in nodes]
+    ys = [point[1] for _, point in nodes]
+    axis = 0 if max(xs) - min(xs) >= max(ys) - min(ys) else 1
+    nodes = sorted(nodes, key=lambda node: node[1][axis])
+    half = size * math.ceil(math.ceil(len(nodes) / size) / 2)
+    return split(nodes[:half], size) + split(nodes[half:], size)
+
+
+def tree_buffer(name, point, span):
+    master = "sg13g2_buf_16" if span > 1500 * dbu else "sg13g2_buf_8" if span > 500 * dbu else "sg13g2_buf_4"
+    inst = odb.dbInst_create(block, block.getDataBase().findMaster(master), name)
+    inst.setLocation(int(point[0]), int(point[1]))
+    inst.setPlacementStatus("PLACED")
+    tree.append(inst)
+    return inst
+
+
+tree = []
+pad_side = pad_pin("scan_en", "p2c")
+sinks = [(iterm, centre(iterm.getBBox())) for iterm in scan_enable.getITerms() if iterm.isInputSignal()]
+nodes = sinks
+level = 0
+while len(nodes) > 1:
+    groups = split(nodes, 8 if level == 0 else 4)
+    parents = []
+    for index, group in enumerate(groups):
+        point = (sum(p[0] for _, p in group) / len(group), sum(p[1] for _, p in group) / len(group))
+        span = sum(distance(point, p) for _, p in group)
+        inst = tree_buffer(f"scan_en_tree_{level}_{index}", point, span)
+        net = odb.dbNet_create(block, f"scan_en_tree_{level}_{index}")
+        inst.findITerm("X").connect(net)
+        for iterm, _ in group:
+            iterm.disconnect()
+            iterm.connect(net)
+        parents.append((inst.findITerm("A"), point))
+    print(f"scan: scan_en tree level {level}, {len(groups)} buffers for {len(nodes)} loads")
+    nodes = parents
+    level += 1
+pad_point = centre(pad_side.getBBox())
+top_input, top_point = nodes[0]
+root = tree_buffer("scan_en_tree_root", pad_point, distance(pad_point, top_point))
+root_net = odb.dbNet_create(block, "scan_en_tree_root")
+root.findITerm("X").connect(root_net)
+top_input.disconnect()
+top_input.connect(root_net)
+root.findITerm("A").connect(scan_enable)
+for inst in tree:
+    inst.findITerm("X").getNet().setDoNotTouch(True)
+    inst.setDoNotTouch(True)
+print(f"scan: scan_en tree of {level} levels over {len(sinks)} loads, root at the pad")
+
 design.writeDb(os.environ["TOP_OUT_ODB"])
 print("scan: wrote", os.environ["TOP_OUT_ODB"])

@@ -5,6 +5,7 @@ set mode $::env(TOP_MODE)
 set corner $::env(TOP_CORNER)
 read_top_views $corner
 read_db $::env(TOP_IN_ODB)
+set_top_rc $corner
 read_top_constraints $mode 1
 set_propagated_clock [all_clocks]
 read_spef $::env(TOP_IN_SPEF)

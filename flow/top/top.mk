@@ -206,25 +206,27 @@ $(TOP_STAMPS)/6_2_detail_route: $(TOP_BUILD)/6_1_route.odb $(TOP_SDC) flow/top/d
 	@$(STAMP) --value "threads $(THREADS)"
 
 $(TOP_BUILD)/6_2_detail_route.odb: $(TOP_STAMPS)/6_2_detail_route
-	$(call top_stage,6_2_detail_route,TOP_IN_ODB=$(TOP_BUILD)/6_1_route.odb TOP_OUT_ODB=$(TOP_BUILD)/6_2_detail_route.odb TOP_OUT_SPEF=$(TOP_WORK)/6_2_detail_route.spef $(TOP_OPENROAD) flow/top/detail_route.tcl)
+	$(call top_stage,6_2_detail_route,TOP_IN_ODB=$(TOP_BUILD)/6_1_route.odb TOP_OUT_ODB=$(TOP_BUILD)/6_2_detail_route.odb TOP_OUT_SPEF_PREFIX=$(TOP_WORK)/6_2_detail_route $(TOP_OPENROAD) flow/top/detail_route.tcl)
 
 # Fill cells only near the logic, leaving the open rows to the chip's Activ fill
 $(TOP_STAMPS)/6_3_trim_fill: $(TOP_BUILD)/6_2_detail_route.odb flow/top/trim_fill.py FORCE
 	@$(STAMP)
 
-$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.spef &: $(TOP_STAMPS)/6_3_trim_fill
+TOP_FINAL_SPEFS := $(foreach corner,slow typ fast,$(TOP_BUILD)/6_final_$(corner).spef)
+
+$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_FINAL_SPEFS) &: $(TOP_STAMPS)/6_3_trim_fill
 	$(call top_stage,6_3_trim_fill,TOP_IN_ODB=$(TOP_BUILD)/6_2_detail_route.odb TOP_OUT_ODB=$(TOP_BUILD)/6_final.odb TOP_OUT_DEF=$(TOP_BUILD)/6_final.def $(TOP_OPENROAD_PYTHON) flow/top/trim_fill.py)
-	cp $(TOP_WORK)/6_2_detail_route.spef $(TOP_BUILD)/6_final.spef
+	for corner in slow typ fast; do cp $(TOP_WORK)/6_2_detail_route_$$corner.spef $(TOP_BUILD)/6_final_$$corner.spef; done
 
 # Routed timing in each mode at each corner, on the extracted parasitics
 TOP_TIMING_REPORTS := $(foreach mode,func shift,$(foreach corner,slow fast,$(TOP_REPORT_DIR)/6_4_timing_$(mode)_$(corner).txt))
 
-$(TOP_STAMPS)/6_4_timing_%: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef $(TOP_SDC) flow/top/timing_report.tcl \
+$(TOP_STAMPS)/6_4_timing_%: $(TOP_BUILD)/6_final.odb $(TOP_FINAL_SPEFS) $(TOP_SDC) flow/top/timing_report.tcl \
   flow/top/top.tcl $(TOP_LIBS_SLOW) $(TOP_LIBS_FAST) FORCE
 	@$(STAMP)
 
 $(TOP_REPORT_DIR)/6_4_timing_%.txt: $(TOP_STAMPS)/6_4_timing_%
-	$(call top_stage,6_4_timing_$*,TOP_MODE=$(firstword $(subst _, ,$*)) TOP_CORNER=$(lastword $(subst _, ,$*)) TOP_IN_ODB=$(TOP_BUILD)/6_final.odb TOP_IN_SPEF=$(TOP_BUILD)/6_final.spef TOP_OUT_REPORT=$@ $(TOP_OPENROAD) flow/top/timing_report.tcl)
+	$(call top_stage,6_4_timing_$*,TOP_MODE=$(firstword $(subst _, ,$*)) TOP_CORNER=$(lastword $(subst _, ,$*)) TOP_IN_ODB=$(TOP_BUILD)/6_final.odb TOP_IN_SPEF=$(TOP_BUILD)/6_final_$(lastword $(subst _, ,$*)).spef TOP_OUT_REPORT=$@ $(TOP_OPENROAD) flow/top/timing_report.tcl)
 
 .PRECIOUS: $(TOP_STAMPS)/6_4_timing_%
 

@@ -21,15 +21,23 @@ proc read_top_views {corners} {
   }
 }
 
-# Set the kit's wire parasitics, from the extraction correlation, and the routing layers
+# Sign-off extracts with the platform's rules and the via resistances below, and scales every
+# capacitance by 1.12 at the slow corner and 0.88 at the fast one, resistance unchanged. The
+# flow's estimates and its own extraction are scaled the same way, so that repair aims at the
+# figures that sign-off will see.
+set ::corner_capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
+set ::via_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+
+# Set the kit's wire parasitics at a corner, and the routing layers
 # Clock nets run on Metal4 and Metal5, whose resistance is a quarter of the lower layers'.
-proc set_top_rc {} {
-  set_layer_rc -layer Metal1 -resistance 8.54576E-03 -capacitance 1e-10
-  set_layer_rc -layer Metal2 -resistance 2.53519E-03 -capacitance 1.69121E-04
-  set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance 1.82832E-04
-  set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance 1.66454E-04
-  set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 8.57431E-05
-  set_wire_rc -signal -resistance 2.07259E-03 -capacitance 1.73072E-04
+proc set_top_rc {{corner slow}} {
+  set scale [dict get $::corner_capacitance_scale $corner]
+  set_layer_rc -layer Metal1 -resistance 8.54576E-03 -capacitance [expr {1e-10 * $scale}]
+  set_layer_rc -layer Metal2 -resistance 2.53519E-03 -capacitance [expr {1.69121E-04 * $scale}]
+  set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance [expr {1.82832E-04 * $scale}]
+  set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance [expr {1.66454E-04 * $scale}]
+  set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance [expr {8.57431E-05 * $scale}]
+  set_wire_rc -signal -resistance 2.07259E-03 -capacitance [expr {1.73072E-04 * $scale}]
   set_wire_rc -clock -layer Metal4
   set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 }
