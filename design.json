@@ -74,7 +74,8 @@
       "+test=resync",
       "+test=resets",
       "+test=banks",
-      "+test=alu"
+      "+test=alu",
+      "+test=multiply"
     ]
   },
   "spec": "doc/specification.rst",

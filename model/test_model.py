@@ -7,9 +7,10 @@ import unittest
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from isa import AsmError, assemble, disassemble  # noqa: E402
+from isa import OPCODES, AsmError, assemble, disassemble, encode  # noqa: E402
 from chip import (Chip, RuleError, FREE, HOST_FILL, READY, CTRL, STATUS, IRQ_STATUS,  # noqa: E402
-                  PE_STATUS, PE_START, LB_COMMIT, MODE_REFUSED, UCODE_REFUSED, SOFT_CUT,
+                  PE_STATUS, PE_START, LB_COMMIT, FMT_SHIFT, MODE_REFUSED, UCODE_REFUSED,
+                  HOST_ERROR, DISCARD_COUNT, SOFT_CUT,
                   afe_sample, format_sample, next_sample_address, sample_address)
 
 
@@ -86,6 +87,12 @@ class Arithmetic(unittest.TestCase):
             ("MUL r3, r1, r2, 8", {1: 0xFF00, 2: 3}, 0xFFFD),
             ("MUL r3, r1, r2, 1", {1: 3, 2: 1}, 2),
             ("MUL r3, r1, r2, 1", {1: 0xFFFD, 2: 1}, 0xFFFF),
+            ("MUL r3, r1, r2, 31", {1: 0x8000, 2: 0x8000}, 1),
+            ("MUL r3, r1, r2, 31", {1: 0x8000, 2: 0x8001}, 0),
+            ("MUL r3, r1, r2, 31", {1: 0x8000, 2: 0x7FFF}, 0),
+            ("MUL r3, r1, r2, 30", {1: 0x8000, 2: 0x7FFF}, 0xFFFF),
+            ("MUL r3, r1, r2, 0", {1: 0x8000, 2: 0x7FFF}, 0x8000),
+            ("MUL r3, r1, r2, 14", {1: 0x8000, 2: 0x8000}, 0x7FFF),
             ("SHR r3, r1, 4", {1: 0x8000}, 0xF800),
             ("SHL r3, r1, 4", {1: 0x0900}, 0x7FFF),
             ("SHL r3, r1, 4", {1: 0xF800}, 0x8000),
@@ -98,6 +105,18 @@ class Arithmetic(unittest.TestCase):
         for source, regs, result in cases:
             with self.subTest(source=source, regs=regs):
                 self.assertEqual(self.run_one(source, regs)[3], result)
+
+    def test_multiply_shift_from_low_immediate_bits(self):
+        for imm, result in ((0x7FFF, 1), (0x7FE0, 0x7FFF), (0x7FFE, 1)):
+            with self.subTest(imm=hex(imm)):
+                chip = Chip(num_pe=4)
+                chip.cfg_write(0x8101, 0x8000)
+                chip.cfg_write(0x8102, 0x8000)
+                load(chip, 0, "NOP\nNOP\nNOP\nNOP\nHALT")
+                chip.cfg_write(0x8000, encode(OPCODES["MUL"], 3, 1, 2, imm))
+                chip.cfg_write(PE_START, 1)
+                chip.settle()
+                self.assertEqual(chip.elements[0].regs[3], result)
 
     def test_loop_runs_count_times(self):
         source = ("LDI r1, 0\nLDI r2, 5\nNOP\nNOP\nLOOP r2, body_end\nADDI r1, r1, 1\nNOP\n"
@@ -232,6 +251,29 @@ class HostPackets(unittest.TestCase):
         run_packets(chip, [0xFFFF] * 65 + [0x2000, 0x0006])
         self.assertEqual(chip.reads[-1], (0x0006, 10))
         self.assertEqual(chip.bank_read(sample_address(1, 0, 0)), 1)
+
+    def test_strip_header_with_q_above_one(self):
+        chip = Chip(num_pe=4)
+        address = sample_address(1, 0, 0)
+        for header in (0x3080, 0x30BF, 0x30C0, 0x30FF):
+            with self.subTest(header=hex(header)):
+                chip.cfg_write(IRQ_STATUS, HOST_ERROR)
+                run_packets(chip, [header, 0x3000, address, header])
+                self.assertEqual(chip.bank_read(address), header)
+                self.assertTrue(chip.cfg_read(IRQ_STATUS) & HOST_ERROR)
+                address = next_sample_address(address)
+        self.assertEqual(chip.bank_state, [FREE, HOST_FILL, FREE, FREE])
+
+    def test_words_after_a_bad_header_are_headers(self):
+        chip = Chip(num_pe=4)
+        run_packets(chip, [0x30C2, sample_address(2, 0, 0), FMT_SHIFT, 3, 0])
+        self.assertEqual(chip.cfg_read(FMT_SHIFT), 3)
+        self.assertEqual(chip.bank_state[2], FREE)
+        run_packets(chip, [0x3083, 0x0800, 0x2000, FMT_SHIFT, 0x3000, 0x0801] + [0xFFFF] * 65)
+        self.assertEqual(chip.reads, [(FMT_SHIFT, 3)])
+        self.assertEqual(chip.bank_read(0x0801), 0xFFFF)
+        self.assertIsNone(chip.parser_state)
+        self.assertEqual(chip.cfg_read(DISCARD_COUNT), 0)
 
     def test_status_after_reset(self):
         chip = Chip(num_pe=6)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Testbench case generator"""
+"""Testbench case generator, writes tests/cases"""
 
 import argparse
 import os
@@ -9,7 +9,7 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
-from isa import assemble  # noqa: E402
+from isa import OPCODES, assemble  # noqa: E402
 from chip import (Chip, SOFT_CUT, sample_address, next_sample_address,  # noqa: E402
                   CTRL, STATUS, IRQ_STATUS, IRQ_ENABLE, DROP_COUNT, DISCARD_COUNT, LINE_WIDTH,
                   LINE_PERIOD, LINE_MAXWAIT, AFE_CTRL, LB_USERS, LB_COMMIT, LB_FREE, FMT_SHIFT,
@@ -96,7 +96,10 @@ class Case:
         self.host([0xFFFF] * 65)
 
     def program(self, element, source):
-        for offset, word in enumerate(assemble(source)):
+        self.microcode(element, assemble(source))
+
+    def microcode(self, element, words):
+        for offset, word in enumerate(words):
             self.write(0x8000 + (element << 10) + offset, word)
 
     def registers(self, element, values):
@@ -847,6 +850,7 @@ def case_soft_reset(case, rng):
 
 def case_resync(case, rng):
     n = case.num_pe
+    strip_header_checks(case)
     case.say("strips cut short and resync")
     case.write(LB_USERS, 1)
     case.write(FMT_SHIFT, 4)
@@ -1386,14 +1390,157 @@ def case_alu(case, rng):
     case.sync()
 
 
+# Products at a shift of 31 and beside it. Only (-32768)^2 at a shift of 31 carries p + h
+# to 2^31, one past the largest signed 32-bit value, and its result is 1.
+MUL_OVERFLOW = [(-32768, -32768, 31), (-32768, -32767, 31), (32767, 32767, 31),
+                (-32768, 32767, 31), (32767, -32768, 31), (-1, 1, 31), (0, 0, 31),
+                (-32768, -32768, 30), (-32768, 32767, 30), (32767, 32767, 30),
+                (-32768, -32768, 29), (-32768, 32767, 29), (-32768, -32768, 16)]
+
+# Products that saturate, or stop just short of it, at either bound
+MUL_SATURATE = [(-32768, -32768, 0), (-32768, 32767, 0), (32767, -32768, 0),
+                (-32768, -32768, 14), (-32768, 32767, 14), (-32768, -32768, 15),
+                (32767, -32768, 15)]
+
+# MUL takes its shift from imm[4:0] alone, so these immediates shift by 31, 0 and 30.
+MUL_WIDE_IMM = [(-32768, -32768, 0x7FFF), (-32768, -32768, 0x7FE0), (-32768, 32767, 0x7FFE)]
+
+
+def multiply_program(products, wide, upstream, last):
+    """Each product, sent as two bytes after the upstream words. The wide immediates are
+    assembled with their shift field and get the bits above it afterwards."""
+    exit_bit = int(last)
+
+    def send(register):
+        return send_word(register, exit_bit)
+
+    text = ["LDI r15, 255"] + forward(upstream, exit_bit)
+    for a, b, shift in products:
+        text += multiply_edge(a, b, shift, send)
+    for a, b, imm in wide:
+        text += [f"LDI r1, {a}", f"LDI r2, {b}", "NOP", "NOP", f"MUL r4, r1, r2, {imm & 0x1F}",
+                 "NOP", "NOP"] + send("r4")
+    text.append("HALT")
+    words = assemble("\n".join(text))
+    immediates = iter(imm for _, _, imm in wide)
+    for index, word in enumerate(words):
+        if word >> 23 == OPCODES["MUL"] << 4 | 4:
+            words[index] = word & ~0x7FFF | next(immediates)
+    return words, 2 * (len(products) + len(wide))
+
+
+def case_multiply(case, rng):
+    n = case.num_pe
+    case.write(FMT_SHIFT, 0)
+    rounds = [("products at a shift of 31 and beside it", MUL_OVERFLOW, []),
+              ("saturated products and shifts from imm[4:0]", MUL_SATURATE, MUL_WIDE_IMM)]
+    for title, products, wide in rounds:
+        case.say(title)
+        upstream = 0
+        for element in range(n):
+            words, sent = multiply_program(products, wide, upstream, element == n - 1)
+            case.microcode(element, words)
+            upstream += sent
+        case.start(case.all_pe)
+        case.wait_samples()
+        case.read(PE_STATUS)
+    case.read(IRQ_STATUS)
+    case.sync()
+
+
+def dump_program(bank, address, count):
+    """Element 0 sends count samples from address on as their low and high byte."""
+    body = send_word("r1", 0)
+    body[-1] = "dump_end: " + body[-1]
+    text = ["LDI r15, 255", f"LDI r0, {address}", f"LDI r12, {count}", f"WAITRDY {bank}", "NOP",
+            "LOOP r12, dump_end", "LD r1, r0, 1", "NOP", "NOP"] + body
+    return "\n".join(text + [f"REL {bank}", "HALT"])
+
+
+def sample_index(address):
+    return ((address >> 2) & 0x1FF) * 3 + (address & 3)
+
+
+# q = 2 and q = 3 with the least, a middle and the largest n
+BAD_STRIP_HEADERS = [0x3080, 0x3081, 0x30A0, 0x30BF, 0x30C0, 0x30C1, 0x30E0, 0x30FF]
+
+
+def strip_header_checks(case):
+    n = case.num_pe
+    case.say("strip headers with q = 2 and q = 3")
+    case.write(LB_USERS, 1)
+    case.write(FMT_SHIFT, 0)
+    case.write(IRQ_ENABLE, HOST_ERROR)
+    first = sample_address(1, 0, 0)
+    address = first
+
+    # The word after the header must already be parsed as a header. A one-sample segment
+    # there lands in bank 1, and would go to bank 2 if its header were taken as the address.
+    for index, header in enumerate(BAD_STRIP_HEADERS):
+        case.say(f"header 0x{header:04x}, then a segment and a read")
+        case.write(IRQ_STATUS, HOST_ERROR)
+        case.wait_irq(0)
+        case.host([header, 0x3000, address, 0x0100 + index, 0x2000, IRQ_STATUS])
+        case.wait_irq(1)
+        address = advance(address, 1)
+    case.read(STATUS)
+
+    # Words below 0x1000 are no header, so each one sets HOST_ERROR and is skipped. The
+    # samples written before at the segment's address must stay, and none is discarded.
+    case.say("a whole segment behind a q = 2 header is parsed as headers")
+    segment = address
+    case.strip(segment, [(97 * index + 11) % 0x1000 for index in range(64)])
+    case.write(IRQ_STATUS, HOST_ERROR)
+    case.host([0x30BF, segment] + [(53 * index + 5) % 0x1000 for index in range(64)])
+    address = case.strip(advance(segment, 64), [0x0555, 0x0AAA, 0x0123])
+    case.read(IRQ_STATUS)
+    case.read(DISCARD_COUNT)
+
+    # Bank 2 word 0 has the address 0x1000, which is the header of a configuration write.
+    case.say("a q = 3 segment for bank 2 word 0 becomes a configuration write")
+    case.host([0x30C2, sample_address(2, 0, 0), FMT_SHIFT, 3, 0])
+    case.read(FMT_SHIFT)
+    case.read(STATUS)
+    case.write(FMT_SHIFT, 0)
+
+    # The hidden segment header takes the first resync word as its sample.
+    case.say("a read and a segment header inside a q = 2 payload, then resync")
+    case.write(IRQ_STATUS, HOST_ERROR)
+    case.host([0x3083, first, 0x2000, LINE_WIDTH, 0x3000, address])
+    case.resync()
+    address = advance(address, 1)
+    case.read(IRQ_STATUS)
+
+    case.say("header values inside a payload are samples")
+    case.write(IRQ_STATUS, HOST_ERROR)
+    case.wait_irq(0)
+    address = case.strip(address, [0x3080, 0x30BF, 0x30C0, 0x30FF, 0x1000, 0x2000, 0xFFFF])
+    case.read(IRQ_STATUS)
+    case.expect_irq(0)
+
+    case.say("bank 1 read back through the ring")
+    count = sample_index(address) - sample_index(first)
+    case.write(LB_COMMIT, 2)
+    case.program(0, dump_program(1, first, count))
+    for element in range(1, n):
+        case.program(element, "\n".join(forward(2 * count, int(element == n - 1)) + ["HALT"]))
+    case.start(case.all_pe)
+    case.wait_samples()
+    case.read(STATUS)
+    case.read(DISCARD_COUNT)
+    case.read(PE_STATUS)
+    case.write(IRQ_ENABLE, 0)
+    case.sync()
+
+
 CASES = ["workload", "lockstep", "modes", "exits", "stall", "drop", "soft_reset", "resync",
-         "resets", "banks", "alu"]
+         "resets", "banks", "alu", "multiply"]
 
 
 def build(name, num_pe, directory):
     rng = random.Random(name)
     watchdogs = {"workload": 60, "lockstep": 40, "drop": 40, "resets": 60, "stall": 40, "alu": 90,
-                 "banks": 60}
+                 "banks": 60, "multiply": 60}
     case = Case(name, num_pe, watchdogs.get(name, 30))
     globals()["case_" + name](case, rng)
     case.finish(directory)
