@@ -3,9 +3,14 @@
 import math
 import os
 import re
+import sys
 
 import odb
 from openroad import Design, Tech
+
+# The script runs from the repository root, so its own folder goes on the path for the pad order.
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from pad_order import order
 
 env = os.environ
 tech = Tech()
@@ -157,18 +162,6 @@ def supply(role, edge):
     return candidates.pop(0)
 
 
-# Pad order along each edge: north and south from west to east, east and west from south to north
-host_high = [f"host_data[{i}]" for i in range(15, 7, -1)]
-host_low = [f"host_data[{i}]" for i in range(7, -1, -1)]
-order = {
-    "north": host_high + ["iovdd", "vdd", "host_valid", "host_clk", "host_ready", "vss", "iovss"] + host_low,
-    "west": [f"out_data[{i}]" for i in range(7, 3, -1)] + ["iovss", "vss", "out_ready", "out_clk", "out_valid",
-                                                            "vdd", "iovdd"] + [f"out_data[{i}]" for i in range(3, -1, -1)],
-    "south": ["core_clk", "vss", "vdd", "rst_n", "scan_en", "test_mode", "irq", "iovdd", "iovss"],
-    "east": ["vss", "vdd", "ana_bias", "ana_vref_n", "ana_vref_p", "avss", "avdd", "avss", "avdd",
-             "ana_vin_b", "ana_vin_g", "ana_vin_r", "sensor_led_b", "sensor_led_g", "sensor_led_r",
-             "sensor_start", "sensor_clk"],
-}
 edge_pads = {}
 for edge, roles in order.items():
     edge_pads[edge] = [supply(role, edge) if role in supply_pads else pad_role.pop(role) for role in roles]

@@ -60,8 +60,11 @@ export TOP_SDC TOP_UTILIZATION TOP_CELL_LIB_SLOW KIT_IO_LIB_SLOW LB_SRAM_LIB_SLO
 export TOP_LEFS TOP_LIBS_SLOW TOP_LIBS_FAST TOP_PE_LIB_SLOW
 
 STAMP ?= python3 flow/common/stamp.py $@ $(filter-out FORCE,$^)
-TOP_OPENROAD = openroad -no_init -exit -threads $(THREADS)
-TOP_OPENROAD_PYTHON = openroad -python -exit -threads $(THREADS)
+# The top runs on eight threads and the element on THREADS, each pinned, since a stage repeats
+# exactly only at a fixed thread count and both stamp it
+TOP_THREADS ?= 8
+TOP_OPENROAD = openroad -no_init -exit -threads $(TOP_THREADS)
+TOP_OPENROAD_PYTHON = openroad -python -exit -threads $(TOP_THREADS)
 
 # Run one stage with its log and its time
 # $(1) stage name, $(2) command
@@ -100,7 +103,7 @@ $(TOP_BUILD)/1_synth.v: $(TOP_STAMPS)/1_synth
 	$(call top_stage,1_synth,TOP_RTL="$(TOP_RTL)" TOP_SYNTH_NETLIST=$@ TOP_ABC_PERIOD_PS=8333 yosys -c flow/top/synth.tcl)
 
 # Floorplan, pads and macros
-$(TOP_STAMPS)/2_1_floorplan: $(TOP_BUILD)/1_synth.v flow/top/floorplan.py $(TOP_LEFS) FORCE
+$(TOP_STAMPS)/2_1_floorplan: $(TOP_BUILD)/1_synth.v flow/top/floorplan.py flow/top/pad_order.py $(TOP_LEFS) FORCE
 	@$(STAMP) --value "utilization $(TOP_UTILIZATION)"
 
 $(TOP_BUILD)/2_1_floorplan.odb: $(TOP_STAMPS)/2_1_floorplan
@@ -124,7 +127,7 @@ $(TOP_BUILD)/3_pdn.odb: $(TOP_STAMPS)/3_pdn
 # Global placement, scan stitching by location, then repair and legalization
 $(TOP_STAMPS)/4_1_global_place: $(TOP_BUILD)/3_pdn.odb $(TOP_SDC) flow/top/global_place.tcl flow/top/top.tcl \
   $(TOP_LIBS_SLOW) FORCE
-	@$(STAMP) --value "threads $(THREADS)"
+	@$(STAMP) --value "threads $(TOP_THREADS)"
 
 $(TOP_BUILD)/4_1_global_place.odb: $(TOP_STAMPS)/4_1_global_place
 	$(call top_stage,4_1_global_place,TOP_IN_ODB=$(TOP_BUILD)/3_pdn.odb TOP_OUT_ODB=$@ $(TOP_OPENROAD) flow/top/global_place.tcl)
@@ -137,7 +140,7 @@ $(TOP_BUILD)/4_2_scan_stitch.odb: $(TOP_STAMPS)/4_2_scan_stitch
 
 $(TOP_STAMPS)/4_3_detail_place: $(TOP_BUILD)/4_2_scan_stitch.odb $(TOP_SDC) flow/top/detail_place.tcl flow/top/top.tcl \
   $(TOP_LIBS_SLOW) FORCE
-	@$(STAMP) --value "threads $(THREADS)"
+	@$(STAMP) --value "threads $(TOP_THREADS)"
 
 $(TOP_BUILD)/4_place.odb: $(TOP_STAMPS)/4_3_detail_place
 	$(call top_stage,4_3_detail_place,TOP_IN_ODB=$(TOP_BUILD)/4_2_scan_stitch.odb TOP_OUT_ODB=$@ TOP_OUT_DEF=$(TOP_WORK)/4_place.def $(TOP_OPENROAD) flow/top/detail_place.tcl)
@@ -157,7 +160,7 @@ $(TOP_BUILD)/5_1_clock_trunk.odb: $(TOP_STAMPS)/5_1_clock_trunk
 
 $(TOP_STAMPS)/5_2_cts: $(TOP_BUILD)/5_1_clock_trunk.odb $(TOP_SDC) flow/top/cts.tcl flow/top/top.tcl \
   $(TOP_LIBS_SLOW) $(TOP_LIBS_FAST) FORCE
-	@$(STAMP) --value "threads $(THREADS)"
+	@$(STAMP) --value "threads $(TOP_THREADS)"
 
 $(TOP_BUILD)/5_2_cts.odb: $(TOP_STAMPS)/5_2_cts
 	$(call top_stage,5_2_cts,TOP_IN_ODB=$(TOP_BUILD)/5_1_clock_trunk.odb TOP_OUT_ODB=$@ $(TOP_OPENROAD) flow/top/cts.tcl)
@@ -167,7 +170,7 @@ $(TOP_BUILD)/5_2_cts.odb: $(TOP_STAMPS)/5_2_cts
 # $(1) stage, $(2) input, $(3) output, $(4) mode, $(5) corner, $(6) setup or hold
 define top_repair
 $(TOP_STAMPS)/$(1): $(2) $(TOP_SDC) flow/top/repair.tcl flow/top/top.tcl $(TOP_LIBS_SLOW) $(TOP_LIBS_FAST) FORCE
-	@$$(STAMP) --value "threads $(THREADS)"
+	@$$(STAMP) --value "threads $(TOP_THREADS)"
 
 $(3): $(TOP_STAMPS)/$(1)
 	$$(call top_stage,$(1),TOP_STAGE=$(1) TOP_MODE=$(4) TOP_CORNER=$(5) TOP_REPAIR=$(6) TOP_IN_ODB=$(2) TOP_OUT_ODB=$(3) $(TOP_OPENROAD) flow/top/repair.tcl)
@@ -181,7 +184,7 @@ $(eval $(call top_repair,5_6_hold_shift_slow,$(TOP_BUILD)/5_5_hold_shift.odb,$(T
 # Global route with the element's antenna cells, then detailed route and fill
 $(TOP_STAMPS)/6_1_global_route: $(TOP_BUILD)/5_cts.odb $(TOP_SDC) flow/top/global_route.tcl flow/top/top.tcl \
   $(TOP_LIBS_SLOW) $(TOP_LIBS_FAST) FORCE
-	@$(STAMP) --value "threads $(THREADS)"
+	@$(STAMP) --value "threads $(TOP_THREADS)"
 
 $(TOP_BUILD)/6_1_global_route.odb: $(TOP_STAMPS)/6_1_global_route
 	$(call top_stage,6_1_global_route,TOP_IN_ODB=$(TOP_BUILD)/5_cts.odb TOP_OUT_ODB=$@ $(TOP_OPENROAD) flow/top/global_route.tcl)
@@ -191,7 +194,7 @@ $(TOP_BUILD)/6_1_global_route.odb: $(TOP_STAMPS)/6_1_global_route
 # $(1) stage, $(2) input, $(3) output, $(4) mode, $(5) corner, $(6) 1 to place fill cells
 define top_route_hold
 $(TOP_STAMPS)/$(1): $(2) $(TOP_SDC) flow/top/route_hold.tcl flow/top/top.tcl $(TOP_LIBS_SLOW) $(TOP_LIBS_FAST) FORCE
-	@$$(STAMP) --value "threads $(THREADS)"
+	@$$(STAMP) --value "threads $(TOP_THREADS)"
 
 $(3): $(TOP_STAMPS)/$(1)
 	$$(call top_stage,$(1),TOP_STAGE=$(1) TOP_MODE=$(4) TOP_CORNER=$(5) TOP_FILL=$(6) TOP_IN_ODB=$(2) TOP_OUT_ODB=$(3) $(TOP_OPENROAD) flow/top/route_hold.tcl)
@@ -203,7 +206,7 @@ $(eval $(call top_route_hold,6_1_4_hold_shift,$(TOP_BUILD)/6_1_3_hold_func.odb,$
 
 $(TOP_STAMPS)/6_2_detail_route: $(TOP_BUILD)/6_1_route.odb $(TOP_SDC) flow/top/detail_route.tcl flow/top/routing.tcl flow/top/top.tcl \
   $(TOP_LIBS_SLOW) $(TOP_LIBS_FAST) FORCE
-	@$(STAMP) --value "threads $(THREADS)"
+	@$(STAMP) --value "threads $(TOP_THREADS)"
 
 $(TOP_BUILD)/6_2_detail_route.odb: $(TOP_STAMPS)/6_2_detail_route
 	$(call top_stage,6_2_detail_route,TOP_IN_ODB=$(TOP_BUILD)/6_1_route.odb TOP_OUT_ODB=$(TOP_BUILD)/6_2_detail_route.odb TOP_OUT_SPEF_PREFIX=$(TOP_WORK)/6_2_detail_route $(TOP_OPENROAD) flow/top/detail_route.tcl)
