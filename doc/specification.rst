@@ -43,8 +43,8 @@ Data flow
        them into the fill bank
    * - Line buffers
      - ``lb_bank`` (x4), ``lb_arbiter``, ``lb_xbar``
-     - Four 512x64 banks with their state, per-bank arbitration, access and read registers at
-       the SRAM pins, crossbar registers that drive the elements
+     - Four 512x64 banks with their state, per-bank arbitration, read registers at the SRAM pins,
+       crossbar and transport registers to the elements
    * - Processing element
      - ``pe`` (x ``NUM_PE``)
      - Sequencer, 16x16 multiplier, shift-and-clip ALU, sixteen 16-bit registers, 256x32
@@ -428,32 +428,21 @@ reports itself not drained until a soft reset.
      - Work
    * - L1
      - element, then top
-     - request register in the element, wire to the arbiter, arbitration, access register at
-       the bank
+     - request register in the element, wire to the bank, arbitration, SRAM address
    * - L2
      - bank
-     - SRAM address and control from the access register
-   * - L3
-     - bank
      - SRAM read into the read register at the SRAM pins
-   * - L4
+   * - L3
      - channel
      - crossbar bank and lane select into the crossbar register
+   * - L4
+     - near each element
+     - transport register
    * - L5
-     - top, then element
-     - wire from the crossbar register to the element, response register at its boundary
+     - element
+     - response register at the element's boundary
 
-Every element has the same five stages, whatever its distance. Every access to a bank,
-load or write, passes through its access register, so accesses reach the SRAM in the order
-in which they were granted, one cycle after the grant. A bank's state changes on the grant's
-cycle, not on the SRAM's, which no element can observe: a load is granted only after the
-element has seen the bank ready, at least two cycles after the write that made it so.
-
-The access register was added, and a transport register near each element taken out, after
-the first complete sign-off of the chip (top-signoff-5). There, L1 ran from the arbiter's
-registers through arbitration and a wire round the line buffers straight into ``A_ADDR``, whose
-setup time of 0.71 ns at the slow corner, on an SRAM clock 0.55 ns earlier than the logic's,
-left it 0.631 ns short. L5 is now a plain register-to-register wire of at most about 1.8 mm.
+Every element has the same five stages, whatever its distance.
 
 In pipelined mode, line n of a scan goes into bank n mod 4 while the elements read the other
 three. In lockstep mode the host writes 8x8 blocks of one channel into a free bank, commits it,
@@ -551,13 +540,6 @@ Budgets
    * - AFE capture
      - divider clock to output 0.42, ``afe_clk`` buffer 0.6, AFE 4.0, wire 0.2, setup 0.2,
        uncertainty 0.25, 5% OCV 0.26, leaf skew 0.1, about 2.3 ns to spare
-   * - Load stage L1, element request register to a bank's access register
-     - 8.333 ns less 0.25 uncertainty, element output 1.5, access register setup 0.2, skew
-       0.6, leaves about 5.8 ns for the wire to the arbiter, arbitration and the wire to the
-       bank, which may detour round the line buffers
-   * - Load stage L5, crossbar register to an element's response register
-     - 8.333 ns less 0.25 uncertainty, clock to output 0.5, element input 1.2, skew 0.6,
-       leaves about 5.8 ns for up to 1.8 mm of buffered wire
    * - Ring hop, element register to element register
      - 8.333 ns less 0.25 uncertainty, element output 1.5, element input 1.2, skew 0.6, leaves
        about 4.8 ns of wire
