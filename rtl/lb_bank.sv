@@ -45,14 +45,6 @@ module lb_bank (
   logic [63:0] sram_write_data;
   logic [63:0] sram_write_mask;
   logic [63:0] sram_read_data;
-  logic        access_load;
-  logic        access_write;
-  logic [8:0]  access_word;
-  logic [1:0]  access_write_lane;
-  logic [15:0] access_write_data;
-  logic [1:0]  access_load_lane;
-  logic [2:0]  access_load_elem;
-  logic        access_load_lock;
   logic        tag_valid;
   logic [2:0]  tag_elem;
   logic [1:0]  tag_lane;
@@ -115,39 +107,15 @@ module lb_bank (
 
   assign line_ready = (state == READY);
 
-  // Access register at the SRAM pins
-  // The granted access reaches the SRAM a cycle after arbitration, because the SRAM's setup
-  // time and its early clock leave too little of the arbitration cycle for the wire round
-  // the line buffers. Every access takes the same cycle, so their order at the bank holds.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      access_load  <= 1'b0;
-      access_write <= 1'b0;
-    end else begin
-      access_load  <= load;
-      access_write <= write;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    access_word       <= word;
-    access_write_lane <= write_lane;
-    access_write_data <= write_data;
-    access_load_lane  <= load_lane;
-    access_load_elem  <= load_elem;
-    access_load_lock  <= load_lock;
-  end
-
   // Place the sample in its lane
-  assign sram_write_data = {4{access_write_data}};
-  assign sram_write_mask = {{16{access_write_lane == 2'd3}}, {16{access_write_lane == 2'd2}},
-                            {16{access_write_lane == 2'd1}}, {16{access_write_lane == 2'd0}}};
+  assign sram_write_data = {4{write_data}};
+  assign sram_write_mask = {{16{write_lane == 2'd3}}, {16{write_lane == 2'd2}}, {16{write_lane == 2'd1}}, {16{write_lane == 2'd0}}};
 
   lb_ram u_ram (
     .clk        (clk),
-    .read       (access_load),
-    .write      (access_write),
-    .addr       (access_word),
+    .read       (load),
+    .write      (write),
+    .addr       (word),
     .write_data (sram_write_data),
     .write_mask (sram_write_mask),
     .read_data  (sram_read_data)
@@ -165,15 +133,15 @@ module lb_bank (
       tag_valid <= 1'b0;
       read_valid <= 1'b0;
     end else begin
-      tag_valid <= access_load;
+      tag_valid <= load;
       read_valid <= tag_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    tag_elem <= access_load_elem;
-    tag_lane <= access_load_lane;
-    tag_lock <= access_load_lock;
+    tag_elem <= load_elem;
+    tag_lane <= load_lane;
+    tag_lock <= load_lock;
     read_elem <= tag_elem;
     read_lane <= tag_lane;
     read_lock <= tag_lock;

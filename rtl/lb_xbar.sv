@@ -74,20 +74,20 @@ module lb_xbar #(
     assign select_valid[k] = lock_valid | (own != '0);
   end
 
-  // Crossbar register, which drives the elements
+  // Crossbar register, then transport register near each element
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cross_valid <= '0;
+      rsp_valid <= '0;
     end else begin
       cross_valid <= select_valid;
+      rsp_valid <= cross_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     cross_data <= select_data;
+    rsp_data <= cross_data;
   end
-
-  assign rsp_valid = cross_valid;
-  assign rsp_data = cross_data;
 
 endmodule
