@@ -211,15 +211,32 @@ $(TOP_STAMPS)/6_2_detail_route: $(TOP_BUILD)/6_1_route.odb $(TOP_SDC) flow/top/d
 $(TOP_BUILD)/6_2_detail_route.odb: $(TOP_STAMPS)/6_2_detail_route
 	$(call top_stage,6_2_detail_route,TOP_IN_ODB=$(TOP_BUILD)/6_1_route.odb TOP_OUT_ODB=$(TOP_BUILD)/6_2_detail_route.odb TOP_OUT_SPEF_PREFIX=$(TOP_WORK)/6_2_detail_route $(TOP_OPENROAD) flow/top/detail_route.tcl)
 
+# Timing ECO on the routed database, one mode at one corner a session, each on the extraction
+# of the stage before: setup in func at the slow corner, then hold in shift at the slow corner,
+# where the scan inputs into the elements are closest
+# $(1) stage, $(2) input stage, $(3) mode, $(4) corner, $(5) setup or hold
+define top_eco
+$(TOP_STAMPS)/$(1): $(TOP_BUILD)/$(2).odb $(TOP_SDC) flow/top/eco.tcl flow/top/routing.tcl flow/top/top.tcl \
+  $(TOP_LIBS_SLOW) $(TOP_LIBS_FAST) FORCE
+	@$$(STAMP) --value "threads $(TOP_THREADS)"
+
+$(TOP_BUILD)/$(1).odb: $(TOP_STAMPS)/$(1)
+	$$(call top_stage,$(1),TOP_STAGE=$(1) TOP_MODE=$(3) TOP_CORNER=$(4) TOP_REPAIR=$(5) TOP_IN_ODB=$(TOP_BUILD)/$(2).odb TOP_IN_SPEF_PREFIX=$(TOP_WORK)/$(2) TOP_OUT_ODB=$$@ TOP_OUT_SPEF_PREFIX=$(TOP_WORK)/$(1) $(TOP_OPENROAD) flow/top/eco.tcl)
+endef
+
+$(eval $(call top_eco,6_2_1_eco_setup,6_2_detail_route,func,slow,setup))
+$(eval $(call top_eco,6_2_2_eco_hold_shift,6_2_1_eco_setup,shift,slow,hold))
+TOP_ECO_LAST := 6_2_2_eco_hold_shift
+
 # Fill cells only near the logic, leaving the open rows to the chip's Activ fill
-$(TOP_STAMPS)/6_3_trim_fill: $(TOP_BUILD)/6_2_detail_route.odb flow/top/trim_fill.py FORCE
+$(TOP_STAMPS)/6_3_trim_fill: $(TOP_BUILD)/$(TOP_ECO_LAST).odb flow/top/trim_fill.py FORCE
 	@$(STAMP)
 
 TOP_FINAL_SPEFS := $(foreach corner,slow typ fast,$(TOP_BUILD)/6_final_$(corner).spef)
 
 $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_FINAL_SPEFS) &: $(TOP_STAMPS)/6_3_trim_fill
-	$(call top_stage,6_3_trim_fill,TOP_IN_ODB=$(TOP_BUILD)/6_2_detail_route.odb TOP_OUT_ODB=$(TOP_BUILD)/6_final.odb TOP_OUT_DEF=$(TOP_BUILD)/6_final.def $(TOP_OPENROAD_PYTHON) flow/top/trim_fill.py)
-	for corner in slow typ fast; do cp $(TOP_WORK)/6_2_detail_route_$$corner.spef $(TOP_BUILD)/6_final_$$corner.spef; done
+	$(call top_stage,6_3_trim_fill,TOP_IN_ODB=$(TOP_BUILD)/$(TOP_ECO_LAST).odb TOP_OUT_ODB=$(TOP_BUILD)/6_final.odb TOP_OUT_DEF=$(TOP_BUILD)/6_final.def $(TOP_OPENROAD_PYTHON) flow/top/trim_fill.py)
+	for corner in slow typ fast; do cp $(TOP_WORK)/$(TOP_ECO_LAST)_$$corner.spef $(TOP_BUILD)/6_final_$$corner.spef; done
 
 # Routed timing in each mode at each corner, on the extracted parasitics
 TOP_TIMING_REPORTS := $(foreach mode,func shift,$(foreach corner,slow fast,$(TOP_REPORT_DIR)/6_4_timing_$(mode)_$(corner).txt))

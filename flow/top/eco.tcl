@@ -1,0 +1,93 @@
+# Top timing ECO on the routed database
+
+source flow/top/top.tcl
+source flow/top/routing.tcl
+set mode $::env(TOP_MODE)
+set corner $::env(TOP_CORNER)
+set repair $::env(TOP_REPAIR)
+set stage $::env(TOP_STAGE)
+read_top_views $corner
+read_db $::env(TOP_IN_ODB)
+set_top_rc $corner
+read_top_constraints $mode 1
+set_propagated_clock [all_clocks]
+protect_pads
+set block [ord::get_db_block]
+set report_path $::env(TOP_REPORT_DIR)/$stage.txt
+file delete -force $report_path
+
+# Time the routes on the extraction of the stage before, made as sign-off makes it
+# Extraction reorders the routed wires, which the detailed router then refuses as
+# non-orthogonal (DRT-1010), so it runs only after the database is written. A net that the
+# repair adds has no parasitics until it is routed and extracted, so the repair sees it
+# without wire (EST-0027), and the extraction at the end times it.
+read_spef $::env(TOP_IN_SPEF_PREFIX)_$corner.spef
+session_slack $report_path "$mode $corner extracted"
+
+# Note each cell's master and place, to find afterwards what the repair touched
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# Repair on the extracted parasitics
+# Setup is repaired by sizing and pin swaps alone, so that every net keeps its extracted wires:
+# a first version of this stage also repaired design rules with buffers, which the repair saw
+# without wire, and it read +0.051 ns before routing and -0.758 ns after. Hold needs delay
+# cells, whose new nets are timed on the extraction after routing.
+step "repairing $repair in $mode at the $corner corner"
+remove_fillers
+global_route -start_incremental
+if {$repair eq "setup"} {
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+} else {
+  unset_dont_use sg13g2_dlygate*
+  repair_timing -hold -hold_margin 0.05
+}
+detailed_placement -max_displacement {600 600}
+global_route -end_incremental -allow_congestion
+check_placement
+session_slack $report_path "$mode $corner repaired"
+
+# Take the wires off every net of a cell that is new, resized or moved
+set touched_cells 0
+set touched_nets [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  incr touched_cells
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    dict set touched_nets [$net getName] $net
+  }
+}
+foreach net [dict values $touched_nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts [format "eco: %d cells new, resized or moved, %d nets to route again" $touched_cells [dict size $touched_nets]]
+set report [open $report_path a]
+puts $report [format "eco cells %d nets %d" $touched_cells [dict size $touched_nets]]
+close $report
+
+# Route the touched nets, with antenna rounds, and fill the rows again
+step "routing the touched nets"
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+set violations [route_with_antennas $stage]
+set report [open $report_path a]
+puts $report "antenna violations $violations"
+close $report
+global_connect
+check_placement
+write_db $::env(TOP_OUT_ODB)
+
+# Extract and report again
+step "extracting parasitics"
+extract_routed $::env(TOP_OUT_SPEF_PREFIX) $corner
+session_slack $report_path "$mode $corner after eco"
+stage_report ${stage}_stage
