@@ -27,6 +27,8 @@ help:
 	@echo "make ci-pe       run the element through global placement and check it"
 	@echo "make ci          run every level's CI target"
 	@echo "make signoff     build every level to GDS, sign each off and run the own checks"
+	@echo "make bonding     write the bonding diagram from the final chip database"
+	@echo "make handoff     write every level's hand-off views and their manifest into build/handoff"
 
 # Lock, design, bench, coverage and mutants at each level
 .PHONY: ci-function
