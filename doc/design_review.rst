@@ -156,3 +156,51 @@ Second review
        line finishes at the sensor and its remaining samples are dropped and counted.
      - ``test=soft_reset`` and ``test=resets``: bench assertions on the forwarded clocks' pulse
        widths and edges, soft resets included
+
+Review of a load-stage change
+-----------------------------
+
+After the first complete sign-off of the chip (top-signoff-5) missed setup by 0.631 ns on load
+stage L1, a register was proposed between each bank's arbitration and its SRAM pins, with the
+transport register near each element taken out so that a load still takes five cycles. A
+reviewer who had no part in the change worked it through with the routed database of
+top-signoff-5. The change was withdrawn on R-L1, so the other rows record what the
+specification and budgets had wrong and stay open for any later restaging.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R-L1
+     - The worst L1 path, ``gen_elem[0].held_reg`` through arbitration and the wire round the
+       line buffers, would end at the new register about 1.77 ns short. The SRAM's Liberty
+       gives ``A_ADDR`` a setup of -0.74 to -0.20 ns at the slow corner, which the proposal
+       had read as 0.71 ns against it, while a scan flop needs 0.35 to 0.5 ns.
+     - high
+     - Change withdrawn. L1 is closed by the flow instead: repair against sign-off's
+       parasitics and a timing ECO on the routed database.
+     - Sign-off setup in ``func`` at the slow corner
+   * - R-L2
+     - A register beside the SRAM pins would miss the SRAM's hold (about 0.94 ns on
+       ``A_ADDR``, 1.05 ns on ``A_DIN`` and ``A_BM``) on up to 548 pins.
+     - medium
+     - Withdrawn with R-L1. Any register ahead of the SRAM must keep a wire or delay cells
+       in front of its pins.
+     - Sign-off hold at both corners
+   * - R-L3
+     - A soft reset in the cycle after an AFE write was granted cleared the new register, so
+       the sample was neither written nor counted as dropped.
+     - low
+     - Withdrawn with R-L1.
+     - none
+   * - R-L4
+     - The proposal's L1 budget left out the arbiter's own registers as start points and
+       took 0.2 ns of register setup.
+     - low
+     - Withdrawn with R-L1. The specification's budgets are those of the frozen design.
+     - none

@@ -249,7 +249,8 @@ with open(os.path.join(os.environ["TOP_REPORT_DIR"], "4_2_scan_stitch.txt"), "w"
 # scan_en reaches every scan flop, the elements and the clock gates' test enables, so it gets a
 # tree of its own as a clock net does: groups of at most 8 sinks, then of 4 buffers, each
 # buffer at the centre of what it drives, and one buffer at the pad's inner edge, which leaves
-# the pad a single short load. Its nets are kept from later repair.
+# the pad a single short load. Its buffers are kept from later sizing and removal; its nets
+# stay open to antenna diodes, which cannot join a net marked dont-touch (ODB-0373).
 def split(nodes, size):
     if len(nodes) <= size:
         return [nodes]
@@ -300,7 +301,6 @@ top_input.disconnect()
 top_input.connect(root_net)
 root.findITerm("A").connect(scan_enable)
 for inst in tree:
-    inst.findITerm("X").getNet().setDoNotTouch(True)
     inst.setDoNotTouch(True)
 print(f"scan: scan_en tree of {level} levels over {len(sinks)} loads, root at the pad")
 

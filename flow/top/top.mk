@@ -212,8 +212,10 @@ $(TOP_BUILD)/6_2_detail_route.odb: $(TOP_STAMPS)/6_2_detail_route
 	$(call top_stage,6_2_detail_route,TOP_IN_ODB=$(TOP_BUILD)/6_1_route.odb TOP_OUT_ODB=$(TOP_BUILD)/6_2_detail_route.odb TOP_OUT_SPEF_PREFIX=$(TOP_WORK)/6_2_detail_route $(TOP_OPENROAD) flow/top/detail_route.tcl)
 
 # Timing ECO on the routed database, one mode at one corner a session, each on the extraction
-# of the stage before: setup in func at the slow corner, then hold in shift at the slow corner,
-# where the scan inputs into the elements are closest
+# of the stage before: setup in func at the slow corner twice, since the nets routed again come
+# out longer than the repair saw them (a trial on the top-run-4 database read +0.051 ns after
+# sizing and -0.253 ns once routed and extracted), then hold in shift at the slow corner, where
+# the scan inputs into the elements are closest
 # $(1) stage, $(2) input stage, $(3) mode, $(4) corner, $(5) setup or hold
 define top_eco
 $(TOP_STAMPS)/$(1): $(TOP_BUILD)/$(2).odb $(TOP_SDC) flow/top/eco.tcl flow/top/routing.tcl flow/top/top.tcl \
@@ -225,8 +227,9 @@ $(TOP_BUILD)/$(1).odb: $(TOP_STAMPS)/$(1)
 endef
 
 $(eval $(call top_eco,6_2_1_eco_setup,6_2_detail_route,func,slow,setup))
-$(eval $(call top_eco,6_2_2_eco_hold_shift,6_2_1_eco_setup,shift,slow,hold))
-TOP_ECO_LAST := 6_2_2_eco_hold_shift
+$(eval $(call top_eco,6_2_2_eco_setup,6_2_1_eco_setup,func,slow,setup))
+$(eval $(call top_eco,6_2_3_eco_hold_shift,6_2_2_eco_setup,shift,slow,hold))
+TOP_ECO_LAST := 6_2_3_eco_hold_shift
 
 # Fill cells only near the logic, leaving the open rows to the chip's Activ fill
 $(TOP_STAMPS)/6_3_trim_fill: $(TOP_BUILD)/$(TOP_ECO_LAST).odb flow/top/trim_fill.py FORCE
