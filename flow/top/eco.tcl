@@ -78,7 +78,20 @@ close $report
 step "routing the touched nets"
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
-set violations [route_with_antennas $stage]
+# Route every signal net again from its guide if a pin is left without access
+# The router can stop on a pin without access point (DRT-1231) on nets that the repair did
+# not touch, which stopped the first trial of this stage.
+if {[catch {set violations [route_with_antennas $stage]} message]} {
+  puts "eco: routing stopped ($message), so every signal net is routed again"
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  set violations [route_with_antennas $stage]
+}
 set report [open $report_path a]
 puts $report "antenna violations $violations"
 close $report

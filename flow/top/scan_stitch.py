@@ -249,8 +249,8 @@ with open(os.path.join(os.environ["TOP_REPORT_DIR"], "4_2_scan_stitch.txt"), "w"
 # scan_en reaches every scan flop, the elements and the clock gates' test enables, so it gets a
 # tree of its own as a clock net does: groups of at most 8 sinks, then of 4 buffers, each
 # buffer at the centre of what it drives, and one buffer at the pad's inner edge, which leaves
-# the pad a single short load. Its buffers are kept from later sizing and removal; its nets
-# stay open to antenna diodes, which cannot join a net marked dont-touch (ODB-0373).
+# the pad a single short load. Nothing in it is marked dont-touch: an antenna diode cannot
+# join such a net (ODB-0373), and global_connect skips such a cell's supply pins (ODB-0383).
 def split(nodes, size):
     if len(nodes) <= size:
         return [nodes]
@@ -267,11 +267,9 @@ def tree_buffer(name, point, span):
     inst = odb.dbInst_create(block, block.getDataBase().findMaster(master), name)
     inst.setLocation(int(point[0]), int(point[1]))
     inst.setPlacementStatus("PLACED")
-    tree.append(inst)
     return inst
 
 
-tree = []
 pad_side = pad_pin("scan_en", "p2c")
 sinks = [(iterm, centre(iterm.getBBox())) for iterm in scan_enable.getITerms() if iterm.isInputSignal()]
 nodes = sinks
@@ -300,8 +298,6 @@ root.findITerm("X").connect(root_net)
 top_input.disconnect()
 top_input.connect(root_net)
 root.findITerm("A").connect(scan_enable)
-for inst in tree:
-    inst.setDoNotTouch(True)
 print(f"scan: scan_en tree of {level} levels over {len(sinks)} loads, root at the pad")
 
 design.writeDb(os.environ["TOP_OUT_ODB"])
