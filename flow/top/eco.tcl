@@ -24,6 +24,20 @@ file delete -force $report_path
 read_spef $::env(TOP_IN_SPEF_PREFIX)_$corner.spef
 session_slack $report_path "$mode $corner extracted"
 
+# Pass the database on unchanged when nothing misses the margin
+# Legalization alone moves a few cells, and routing them again once stopped on a clock net
+# that no repair had touched (DRT-0206).
+set margin 0.05
+set worst [sta::time_sta_ui [sta::worst_slack_cmd [expr {$repair eq "setup" ? "max" : "min"}]]]
+if {$worst >= $margin} {
+  puts [format "eco: worst %s slack %.3f ns, nothing to repair" $repair $worst]
+  write_db $::env(TOP_OUT_ODB)
+  foreach name [concat nominal [dict keys $::corner_capacitance_scale]] {
+    file copy -force $::env(TOP_IN_SPEF_PREFIX)_$name.spef $::env(TOP_OUT_SPEF_PREFIX)_$name.spef
+  }
+  exit
+}
+
 # Note each cell's master and place, to find afterwards what the repair touched
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -39,10 +53,10 @@ step "repairing $repair in $mode at the $corner corner"
 remove_fillers
 global_route -start_incremental
 if {$repair eq "setup"} {
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+  repair_timing -setup -setup_margin $margin -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 } else {
   unset_dont_use sg13g2_dlygate*
-  repair_timing -hold -hold_margin 0.05
+  repair_timing -hold -hold_margin $margin
 }
 detailed_placement -max_displacement {600 600}
 global_route -end_incremental -allow_congestion
