@@ -5,6 +5,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 THREADS ?= 4
+SIGNOFF_JOBS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 

@@ -24,12 +24,13 @@ file delete -force $report_path
 read_spef $::env(TOP_IN_SPEF_PREFIX)_$corner.spef
 session_slack $report_path "$mode $corner extracted"
 
-# Pass the database on unchanged when nothing misses the margin
+# Pass the database on unchanged when nothing misses
 # Legalization alone moves a few cells, and routing them again once stopped on a clock net
-# that no repair had touched (DRT-0206).
+# that no repair had touched (DRT-0206); another such routing left the scripted clock trunk
+# and element clock nets open.
 set margin 0.05
 set worst [sta::time_sta_ui [sta::worst_slack_cmd [expr {$repair eq "setup" ? "max" : "min"}]]]
-if {$worst >= $margin} {
+if {$worst >= 0.0} {
   puts [format "eco: worst %s slack %.3f ns, nothing to repair" $repair $worst]
   write_db $::env(TOP_OUT_ODB)
   foreach name [concat nominal [dict keys $::corner_capacitance_scale]] {

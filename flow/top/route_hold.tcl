@@ -27,10 +27,13 @@ session_slack $report_path "$mode $corner routed"
 # The placement estimate gives the long pad and scan wires the resistance of the lower layers
 # and the element clocks less delay than their routes, so on the paths from the scan inputs
 # into the elements it shows hold up to a nanosecond better than extraction does.
+# In func at the fast corner the margin is wider, because an element's pe_status into the
+# configuration registers read 0.18 ns less hold once extracted than here (top-run-6).
 step "repairing hold in $mode at the $corner corner"
 unset_dont_use sg13g2_dlygate*
+set hold_margin [expr {$mode eq "func" && $corner eq "fast" ? 0.25 : 0.15}]
 global_route -start_incremental
-repair_timing -hold -hold_margin 0.15
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement -max_displacement {600 600}
 global_route -end_incremental -allow_congestion
 global_connect

@@ -251,6 +251,8 @@ with open(os.path.join(os.environ["TOP_REPORT_DIR"], "4_2_scan_stitch.txt"), "w"
 # buffer at the centre of what it drives, and one buffer at the pad's inner edge, which leaves
 # the pad a single short load. Nothing in it is marked dont-touch: an antenna diode cannot
 # join such a net (ODB-0373), and global_connect skips such a cell's supply pins (ODB-0383).
+# Its nets are named apart from its buffers, since sign-off's parasitics check found none
+# on nets that shared a buffer's name.
 def split(nodes, size):
     if len(nodes) <= size:
         return [nodes]
@@ -281,7 +283,7 @@ while len(nodes) > 1:
         point = (sum(p[0] for _, p in group) / len(group), sum(p[1] for _, p in group) / len(group))
         span = sum(distance(point, p) for _, p in group)
         inst = tree_buffer(f"scan_en_tree_{level}_{index}", point, span)
-        net = odb.dbNet_create(block, f"scan_en_tree_{level}_{index}")
+        net = odb.dbNet_create(block, f"scan_en_net_{level}_{index}")
         inst.findITerm("X").connect(net)
         for iterm, _ in group:
             iterm.disconnect()
@@ -293,7 +295,7 @@ while len(nodes) > 1:
 pad_point = centre(pad_side.getBBox())
 top_input, top_point = nodes[0]
 root = tree_buffer("scan_en_tree_root", pad_point, distance(pad_point, top_point))
-root_net = odb.dbNet_create(block, "scan_en_tree_root")
+root_net = odb.dbNet_create(block, "scan_en_net_root")
 root.findITerm("X").connect(root_net)
 top_input.disconnect()
 top_input.connect(root_net)

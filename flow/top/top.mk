@@ -215,7 +215,7 @@ $(TOP_BUILD)/6_2_detail_route.odb: $(TOP_STAMPS)/6_2_detail_route
 # of the stage before: setup in func at the slow corner twice, since the nets routed again come
 # out longer than the repair saw them (a trial on the top-run-4 database read +0.051 ns after
 # sizing and -0.253 ns once routed and extracted), then hold in shift at the slow corner, where
-# the scan inputs into the elements are closest
+# the scan inputs into the elements are closest, and in func at the fast corner
 # $(1) stage, $(2) input stage, $(3) mode, $(4) corner, $(5) setup or hold
 define top_eco
 $(TOP_STAMPS)/$(1): $(TOP_BUILD)/$(2).odb $(TOP_SDC) flow/top/eco.tcl flow/top/routing.tcl flow/top/top.tcl \
@@ -229,7 +229,8 @@ endef
 $(eval $(call top_eco,6_2_1_eco_setup,6_2_detail_route,func,slow,setup))
 $(eval $(call top_eco,6_2_2_eco_setup,6_2_1_eco_setup,func,slow,setup))
 $(eval $(call top_eco,6_2_3_eco_hold_shift,6_2_2_eco_setup,shift,slow,hold))
-TOP_ECO_LAST := 6_2_3_eco_hold_shift
+$(eval $(call top_eco,6_2_4_eco_hold_func,6_2_3_eco_hold_shift,func,fast,hold))
+TOP_ECO_LAST := 6_2_4_eco_hold_func
 
 # Fill cells only near the logic, leaving the open rows to the chip's Activ fill
 $(TOP_STAMPS)/6_3_trim_fill: $(TOP_BUILD)/$(TOP_ECO_LAST).odb flow/top/trim_fill.py FORCE
@@ -283,7 +284,7 @@ top-gds:
 
 # Full sign-off of the top
 signoff-top: top-gds
-	signoff run signoff/rodingite.toml --out $(TOP_SIGNOFF_OUT)
+	signoff run signoff/rodingite.toml -j $(SIGNOFF_JOBS) --out $(TOP_SIGNOFF_OUT)
 
 # Floorplan and scan targets on the placed top
 top-check: $(TOP_BUILD)/4_place.odb
