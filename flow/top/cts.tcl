@@ -36,6 +36,42 @@ clock_tree_synthesis -clk_nets {core_clk_tap host_clk_core} -root_buf sg13g2_buf
   -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
   -distance_between_buffers 200 -repair_clock_nets -apply_ndr none
+
+# Give a register that the tree hung on a distant branch buffer a leaf of its own
+# The tree builder left two crossbar registers on a branch buffer 750 um away, whose clock
+# edge then took 202 ps at the typical corner against 150 ps (top-run-6).
+set block [ord::get_db_block]
+set leaf_master [[ord::get_db] findMaster sg13g2_buf_8]
+set far_count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) < [expr {300 * [$block getDbUnitsPerMicron]}]} continue
+    set leaf [odb::dbInst_create $block $leaf_master "clkbuf_far_$far_count"]
+    set leaf_net [odb::dbNet_create $block "clknet_far_$far_count"]
+    $leaf_net setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $leaf_net
+    [$leaf findITerm X] connect $leaf_net
+    [$leaf findITerm A] connect $net
+    $leaf setLocation [expr {int($x)}] [expr {int($y)}]
+    $leaf setPlacementStatus PLACED
+    join_region $leaf
+    incr far_count
+  }
+}
+puts "cts: $far_count registers far from their branch buffer given a leaf of their own"
+detailed_placement -max_displacement {600 600}
 global_connect
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

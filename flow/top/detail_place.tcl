@@ -43,6 +43,45 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 estimate_parasitics -placement
 set_max_fanout 8 [current_design]
 repair_design -slew_margin 20 -cap_margin 20
+
+# Split the nets that repair leaves with more than 8 loads
+# Repair left six buffers driving 10 line-buffer write data and mask pins each, which sign-off
+# counts against the kit's fanout of 8 (top-run-6). The loads beyond the first half go to a
+# new buffer at their centre.
+set block [ord::get_db_block]
+set split_master [[ord::get_db] findMaster sg13g2_buf_4]
+set split_count 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  if {[llength $loads] <= 8} continue
+  set loads [lsort -integer -index 0 $loads]
+  set moved [lrange $loads [expr {[llength $loads] / 2}] end]
+  set buffer [odb::dbInst_create $block $split_master "fanout_split_$split_count"]
+  set output [odb::dbNet_create $block "fanout_split_net_$split_count"]
+  set sum_x 0
+  set sum_y 0
+  foreach load $moved {
+    lassign $load x y iterm
+    $iterm disconnect
+    $iterm connect $output
+    incr sum_x $x
+    incr sum_y $y
+  }
+  [$buffer findITerm X] connect $output
+  [$buffer findITerm A] connect $net
+  $buffer setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+  $buffer setPlacementStatus PLACED
+  join_region $buffer
+  incr split_count
+}
+puts "place: $split_count nets over 8 loads split"
 foreach port [all_outputs] {
   if {![string match ana_* [get_full_name $port]] && ![string match AV* [get_full_name $port]]} {
     set_load 10.0 $port

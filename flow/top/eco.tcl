@@ -78,6 +78,14 @@ foreach inst [$block getInsts] {
     dict set touched_nets [$net getName] $net
   }
 }
+# Take the wires off the nets with a non-default rule too, the scripted clock trunk and the
+# element clock nets: the router's second pass over their double-width routes shortened them
+# and left three of them open (top-run-6), so they are routed again from their guides.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    dict set touched_nets [$net getName] $net
+  }
+}
 foreach net [dict values $touched_nets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

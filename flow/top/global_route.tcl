@@ -83,7 +83,7 @@ step "repairing design rules at global route"
 # over 600 um as well added 1,904 buffers, overflowed the global route and stalled the setup
 # repair after it.
 set_max_fanout 8 [current_design]
-repair_design -slew_margin 40 -cap_margin 40
+repair_design -slew_margin 40 -cap_margin 50
 detailed_placement -max_displacement {600 600}
 check_placement
 global_route -congestion_iterations 20 -allow_congestion -verbose
