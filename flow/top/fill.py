@@ -42,6 +42,12 @@ if step == "mark":
         box = outline
         marked += 1
         print(f"fill: AFE area {box.left * dbu:.2f} {box.bottom * dbu:.2f} {box.right * dbu:.2f} {box.top * dbu:.2f}")
+
+        # Keep the kit's Metal2 fill out of the windows round the AFE for now
+        # Its boxes cover about half of the free area, and a window holding the AFE came to
+        # 24.6% of Metal2 against 25% with them (top-run-6). The activ step lifts this mark and
+        # fills those windows with denser squares of its own.
+        top.shapes(layer(10, 23)).insert(outline.enlarged(um(401.0), um(401.0)))
     print(f"fill: marked {marked} AFE area as no-fill")
 
 elif step == "activ":
@@ -95,9 +101,14 @@ elif step == "activ":
     # go at the kit's least filler space of 0.42 um within 400 um of the AFE, and at 0.6 um
     # elsewhere.
     # The AFE's cell is empty, so its place comes from its no-fill mark on Metal1 in the top cell.
-    afe_windows = db.Region(top.shapes(layer(8, 23))).sized(um(400.0))
+    afe_mark = db.Region(top.shapes(layer(8, 23)))
+    afe_windows = afe_mark.sized(um(400.0))
     if afe_windows.is_empty():
         raise SystemExit("fill: no AFE no-fill mark in the layout")
+
+    # Lift the mark step's Metal2 mark over those windows, leaving the AFE's own
+    top.shapes(layer(10, 23)).clear()
+    top.shapes(layer(10, 23)).insert(afe_mark)
 
     def on_grid(value):
         return grid * int(round(value / grid))
