@@ -6,6 +6,8 @@ SHELL := /bin/bash
 
 THREADS ?= 4
 SIGNOFF_JOBS ?= 8
+# --record renews runs/signoff.csv from the run
+SIGNOFF_FLAGS ?=
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 

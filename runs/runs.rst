@@ -170,6 +170,46 @@ area the standard-cell area in um2 with macros left out.
      - 3
      - 306,888
      - :doc:`top_backend`
+   * - pe-signoff-4
+     - ``pe``
+     - full sign-off, element rebuilt at the same thread count
+     - +0.085
+     - 0
+     - +0.042
+     - 0
+     - 0
+     - 106,961
+     - :doc:`pe_signoff`
+   * - exp-6
+     - ``rodingite``
+     - global route, channel regions for the address logic
+     - -8.296 routed
+     -
+     -
+     - 6,598
+     -
+     -
+     - :doc:`top_closure`
+   * - top-run-6
+     - ``rodingite``
+     - routed with ECO, partial sign-off of timing and layout
+     - +0.167
+     - 0
+     - -0.031
+     - 0
+     -
+     - 308,800
+     - :doc:`top_closure`
+   * - top-run-8
+     - ``rodingite``
+     - routed with ECO, partial sign-off of timing and layout
+     - +0.040
+     - 0
+     - +0.167
+     - 0
+     -
+     - 340,700
+     - :doc:`top_closure`
 
 The RTL freeze, and the areas measured on the frozen RTL that fix the die, are recorded in
 :doc:`rtl_freeze`.

@@ -217,7 +217,7 @@ $(PE_VIEWS)/pe_%.lib: $(PE_BE_STAMPS)/views
 
 # Whole sign-off of the routed element
 signoff-pe: $(PE_BUILD)/6_final.gds pe-route pe-views
-	signoff run signoff/pe.toml -j $(SIGNOFF_JOBS) --out build/signoff/pe
+	signoff run signoff/pe.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/pe
 
 # CI: the flow through global placement and scan stitching, then the constraint, layout and early checks
 # OpenSTA only warns about a query that matches nothing, so the log is searched for it.

@@ -284,7 +284,7 @@ top-gds:
 
 # Full sign-off of the top
 signoff-top: top-gds
-	signoff run signoff/rodingite.toml -j $(SIGNOFF_JOBS) --out $(TOP_SIGNOFF_OUT)
+	signoff run signoff/rodingite.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(TOP_SIGNOFF_OUT)
 
 # Floorplan and scan targets on the placed top
 top-check: $(TOP_BUILD)/4_place.odb
