@@ -155,8 +155,9 @@ Clocks
 No register is clocked by a divided clock. In the shift mode ``core_clk`` and ``host_clk`` run
 at 25 MHz. The chip is timed with a clock uncertainty of 0.25 ns for setup and 0.05 ns for hold
 on each clock. The ``core_clk`` insertion from its
-pad to any register is at most 3.5 ns with a skew of 0.6 ns (flat 2.643 ns and 0.525 ns in
-top-signoff-4).
+pad to any register is at most 3.5 ns with a skew of 0.6 ns. Counted flat through the elements'
+own trees it is 2.880 ns with a skew of 0.716 ns, which misses the skew (``make checks`` on
+top-signoff-6).
 
 
 Timing at the pins
@@ -195,7 +196,7 @@ with 10 pF.
 
 The host port is system-synchronous, so the host and the chip must see ``host_clk`` at their
 pins with a skew that fits in these figures. The analog pins carry no digital timing. In
-top-signoff-5 every port path of the functional mode meets these figures at the slow and the
+top-signoff-6 every port path of the functional mode meets these figures at the slow and the
 fast corner.
 
 
@@ -238,7 +239,7 @@ In test mode the host data pads feed eight scan chains and the output data pads 
    * - Chain
      - Clock
      - Registers
-     - Length in top-signoff-4
+     - Length in top-signoff-6
    * - 0 to 4
      - ``core_clk``
      - element k and a share of the top's core registers
@@ -268,7 +269,7 @@ Connection
 ~~~~~~~~~~
 
 The AFE stands in R0 flush with the east core edge, halfway up, from (2029.28, 1236.06) to
-(2429.28, 1536.06) um in die coordinates (top-run-4). Its signal pins face the core on its west
+(2429.28, 1536.06) um in die coordinates (top-run-8). Its signal pins face the core on its west
 edge and its analog and 3.3 V supply pins face the east pads.
 
 .. list-table::
@@ -374,12 +375,12 @@ levels because an element's drop adds to the top's drop at the element's supply 
      - Run
    * - ``rodingite``
      - 2.0%
-     - 0.76%
-     - top-signoff-5
+     - 0.86%
+     - top-signoff-6
    * - ``pe``
      - 1.0%
      - 0.034%
-     - pe-signoff-3
+     - pe-signoff-4
 
 The drops are taken at the power of the sustained workload. The AFE's 4 mA is drawn at
 its ``VDD`` and ``VSS`` bars and is part of the top's figure. The specification gives the
@@ -470,31 +471,17 @@ The element has none.
    * - Item
      - Figure
      - Run
-   * - ``rodingite:slack:setup/func/slow_1p08V_125C``
-     - -0.631 ns on 18 endpoints, 5.448 ns in all, from the line-buffer arbiter's held
-       registers into the SRAM addresses
-     - top-signoff-5
-   * - ``rodingite:slack:hold/shift/slow_1p08V_125C``
-     - -0.055 ns on 1 endpoint, ``host_data[0]`` into element 0's scan input
-     - top-signoff-5
-   * - ``rodingite:antenna:nets``
-     - ``net3611`` into ``u_lb_xbar._896_/A3`` on Metal3 at a ratio of 353 against 200
-     - top-signoff-5
-   * - ``rodingite:clocks:slew/*``
-     - 234 ps against 150 ps at the typical corner on 1 of 2,157 register clock pins
-     - top-signoff-5
    * - ``rodingite:electrical:*``
-     - capacitance over the limit on 28 pins, worst 382.8 fF against 300 fF. Slew 1.259 ns
-       against 1.2 ns at the ``scan_en`` pad. Fanout 11 against 8 on four repair buffers.
-     - top-signoff-5
-   * - ``rodingite:drc``
-     - 3 markers in the 800 um window that holds the AFE, all from the empty black box (see
-       "What the AFE's layout must bring")
-     - top-signoff-5
-   * - ``rodingite:record``
-     - the run table has no sign-off row for the chip until its figures settle
-     -
+     - capacitance over the limit on 1 pin, ``u_core.u_lb_xbar._1453_/X`` at 314 fF against
+       300 fF at the slow corner
+     - top-signoff-6
    * - ``flat_timing``
-     - flat across both levels, setup -0.752 ns on 27 endpoints in the functional mode and
-       hold -0.120 ns on 1 endpoint in the shift mode, both at the slow corner
-     - top-signoff-4 and pe-signoff-3
+     - flat across both levels, setup -0.051 ns on 4 endpoints in the functional mode at the
+       slow corner; hold, the shift mode and the fast corner pass
+     - top-signoff-6 and pe-signoff-4
+   * - ``clock_insertion``
+     - flat ``core_clk`` insertion 2.880 ns passes, flat skew 0.716 ns against 0.6 ns
+     - top-signoff-6 and pe-signoff-4
+
+The layout draws no bond pads, since the kit's pad cells end at a bond pin. The bonding
+diagram gives the squares where they and their passivation openings must go.

@@ -654,3 +654,8 @@ Eight scan chains run from ``host_data[7:0]`` to ``out_data[7:0]`` in test mode.
 holds the ``host_clk`` registers, so no chain changes clock. Clock gates are ``sg13g2_slgcp_1``
 behind ``clock_gate``, with the test enable on ``scan_en``. In test mode ``rst_n`` drives the
 asynchronous resets directly.
+
+``scan_en`` reaches 2,162 loads (every scan register of the top, the clock gates and the
+elements) through a buffer tree built at scan stitching, like a clock net: leaves of at most
+eight loads, then groups of four buffers, six levels in all, and a root buffer at the pad's
+inner edge, so that the pad drives one short wire.

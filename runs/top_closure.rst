@@ -138,3 +138,69 @@ read +0.167 ns, within 34 ps. The same sign-off found:
 
 top-run-7 added the first three fixes and was stopped after its setup ECO, once the clock
 nets were seen shortened in its database (the trunk net from 752.8 um to 689.8 um of wire).
+
+top-run-8 and top-signoff-6
+---------------------------
+
+top-run-8 is the chip with every fix above, built by make from the flow of commit 3fa8a77.
+Placement repair left six nets over 8 loads, which the split took, and the tree builder left
+two registers far from their branch buffer, which got a leaf each. Its stages read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup, func slow
+     - Hold
+     - Note
+   * - after the tree
+     - +0.055 ns
+     - +0.072 ns slow
+     -
+   * - global route, repaired
+     - -0.071 ns
+     - +0.139 ns slow
+     - no overflow
+   * - detailed route, extracted as sign-off does
+     - -0.215 ns, TNS -0.401 ns
+     - +0.562 ns slow
+     - 0 antenna violations
+   * - first setup ECO, extracted
+     - +0.040 ns
+     -
+     - 15 cells sized or moved, 24 nets and the clock nets with a non-default rule routed again
+   * - second setup ECO
+     - passed through
+     -
+     -
+   * - hold ECO, shift slow
+     -
+     - -0.009 ns to +0.276 ns
+     - 5 cells
+   * - hold ECO, func fast
+     -
+     - +0.167 ns, passed through
+     -
+
+The ECO kept the scripted clock nets whole: the trunk net has 752.8 um of wire before and
+after it. Sign-off (top-signoff-6, ``make signoff-top``) read the same setup slack as the flow,
++0.040 ns, and passed 28 groups. Its only miss is one pin over its capacitance limit::
+
+   OPEN  electrical   17 of 19 items passed
+         fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_core.u_lb_xbar._1453_/X 314 fF (at most 300)
+
+DRC came out clean, so the denser Metal2 fill round the AFE cleared the window that top-run-6
+left at 24.63%, and the run's open-item row for DRC was removed before the run was repeated
+for its verdict. The cell area rose from 308,800 um2 in top-run-6 to 340,700 um2, mostly in
+hold delay cells from the wider func fast margin at global route.
+
+An ECO that sizes up the driver of each pin over its capacitance limit was tried on the
+database of the first setup ECO: it took ``_1453_`` from ``sg13g2_and4_1`` to
+``sg13g2_and4_2`` and read +0.052 ns before routing, but -0.016 ns once the touched nets were
+routed and extracted again, so it did not go into the flow.
+
+The project's checks on the same layout (``make checks``) passed scan shift through all nine
+chains, the four-state reset and the eleven targets, and failed flat timing (setup -0.051 ns on
+4 endpoints in ``func`` at the slow corner, worst the formatter's ``read_ptr[0]`` into
+``head_byte[2]``) and the flat clock skew (0.716 ns against 0.6 ns, element 2's registers at
+2.164 ns and the crossbar's transport registers at 2.880 ns). Neither cause was run down.

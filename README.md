@@ -12,38 +12,46 @@ describes the design, and the Rodingite-IPU interface description its pins and r
 
 ## Status
 
-The design has two levels: `pe`, the processing element, hardened once and placed five
-times, and `rodingite`, the chip with its pad ring. The element is signed off (SIGNOFF PASS,
-run pe-signoff-3, rebuilt from an empty folder). The chip is routed with its seal ring and
-fill and has had the whole sign-off in full (top-signoff-5, SIGNOFF OPEN), which misses the items listed
-in `signoff/pending`, so the chip is **not signed off**.
+Release 1.0. The design has two levels: `pe`, the processing element, hardened once and
+placed five times, and `rodingite`, the chip with its pad ring, seal ring and fill. The
+element is signed off (SIGNOFF PASS, pe-signoff-4). The chip's whole sign-off,
+top-signoff-6, passes every check but one: a single crossbar gate drives 314 fF against its
+300 fF limit (electrical). Setup, hold, clocks, DRC, LVS, antennas and IR drop pass. Of the
+project's own checks, scan shift, four-state reset and the targets pass, while flat timing
+across both levels misses setup by 0.051 ns on 4 endpoints and flat clock skew comes to
+0.716 ns against 0.6 ns. These three misses are listed in `signoff/pending`, so the chip is
+**not signed off**. The release notes (`doc/release_notes.rst`) give every open item.
 
-**RTL freeze** is declared at commit 5a815fc, the last change to `rtl/`. The areas measured on
-it and the square die that 52% starting utilization gives are in `runs/rtl_freeze.rst` and
-the specification's Floorplan section. Coverage runs in CI from that commit on.
+The RTL is that of commit 5a815fc, where **RTL freeze** was declared. A load-stage register
+tried after the freeze was reverted on review (see the design review). The areas measured on
+the frozen RTL and the square die that 52% starting utilization gives are in
+`runs/rtl_freeze.rst` and the specification's Floorplan section.
 
 The figures below come from the runs named in the last column, recorded in `runs/`. The
-chip's figures come from the flow of commit 826c936: top-run-4, whose GDS was filled again
-with that commit's fill for top-signoff-5.
+chip's come from top-run-8, built by make from the flow of commit 3fa8a77, and signed off
+as top-signoff-6. They were built incrementally in one build folder,
+not from an empty checkout.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at the slow corner, element | 8.333 ns | setup +0.085 ns, hold +0.042 ns, routed and extracted | pe-signoff-3 |
-| Core clock at the slow corner, chip | 8.333 ns | setup -0.631 ns on 18 endpoints, shift hold -0.055 ns on 1 (not met) | top-signoff-5 |
+| Core clock at the slow corner, element | 8.333 ns | setup +0.085 ns, hold +0.042 ns, routed and extracted | pe-signoff-4 |
+| Core clock at the slow corner, chip | 8.333 ns | setup +0.040 ns; hold +0.167 ns at the fast corner, +0.276 ns in shift at the slow one | top-signoff-6 |
 | Throughput | at most 4.0 core cycles per sample | 4.000 | bench run `workload` |
-| Cells, both levels | about 30,000 | about 29,700 (4,428 an element, 7,565 top, without buffers) | pe-signoff-3, top-run-3 |
-| Starting utilization | 52% | 51.8% element, 51.7% chip | floorplans of pe-signoff-3 and top-run-4 |
-| Die | square, from 52% utilization | 2,780 um | top-run-4 |
-| Chip static IR drop | 2.0% share | 0.76% | top-signoff-5 |
-| Element clock insertion | 1.0 ns planned | 1.001 ns | pe-signoff-3 |
-| Element static IR drop | 1.0% share | 0.034% | pe-signoff-3 |
-| Element DRC, LVS, antennas | clean | clean | pe-signoff-3 |
-| Chip LVS, antennas | clean | LVS clean; one net over its antenna ratio (353 against 200) | top-signoff-5 |
-| Chip DRC | clean | 3 markers, all in the window of the AFE black box: Metal2 and Metal3 coverage, GatPoly no-fill size (not met) | top-signoff-5 |
-| Flat timing across both levels | 8.333 ns, both modes, both corners | setup -0.752 ns on 27 endpoints, shift hold -0.120 ns on 1 (not met) | top-signoff-4 with `make checks` |
-| Chip clock insertion and skew, flat | 3.5 ns, 0.6 ns | 2.643 ns, skew 0.525 ns over 5,300 registers | top-signoff-4 with `make checks` |
-| Scan | eight chains through every register | eight chains of 757, 757, 757, 757, 757, 758, 757 and 337 shift through | top-signoff-4 with `make checks` |
-| Bench, coverage, mutants | pass, 90%, 85% and 70% | pass, 100% lines and 99.4% branches, 30 of 30 and 20 of 20 | CI |
+| Cells, both levels | about 30,000 | 29,713 without buffers | top-signoff-6 |
+| Starting utilization | 52% | 51.8% element, 51.7% chip | floorplans of pe-signoff-4 and top-run-8 |
+| Die | square, from 52% utilization | 2,780 um | top-run-8 |
+| Chip clock insertion and skew | 3.5 ns, 0.6 ns | 2.631 ns mean at the top's registers, skew 0.579 ns | top-signoff-6 |
+| Chip static IR drop | 2.0% share | 0.86% | top-signoff-6 |
+| Element clock insertion | 1.0 ns planned | 1.001 ns | pe-signoff-4 |
+| Element static IR drop | 1.0% share | 0.034% | pe-signoff-4 |
+| Element DRC, LVS, antennas | clean | clean | pe-signoff-4 |
+| Chip DRC, LVS, antennas | clean | clean | top-signoff-6 |
+| Chip slew, capacitance, fanout | Liberty's limits, fanout 8 | 1 pin at 314 fF against 300 fF (not met) | top-signoff-6 |
+| Power | | 118.8 mW on the bench workload (estimate: the AFE counts only its Liberty) | top-signoff-6 |
+| Flat timing across both levels | 8.333 ns, both modes, both corners | setup -0.051 ns on 4 endpoints in func at the slow corner (not met); hold, shift and the fast corner pass | top-signoff-6 with `make checks` |
+| Chip clock insertion and skew, flat | 3.5 ns, 0.6 ns | 2.880 ns, skew 0.716 ns over 5,300 registers (skew not met) | top-signoff-6 with `make checks` |
+| Scan | eight chains through every register | eight chains of 757, 757, 757, 757, 757, 758, 757 and 337, and the element's 696, shift through | top-signoff-6 with `make checks` |
+| Bench, coverage, mutants | pass, 90%, 85% and 70% | pass, 100% lines and 99.4% branches, 30 of 30 and 20 of 20 | top-signoff-6 |
 
 ## Building and testing
 
@@ -62,6 +70,13 @@ the early sign-off on both levels. It takes about five minutes on four threads.
 `make checks` runs the project's own checks beside it (scan shift, four-state reset, flat
 timing, clock insertion and the targets that sign-off does not measure). `make help` lists the
 rest. Results go to `build/`, which is best made a link to a folder outside the checkout.
+The chip's stages run on eight threads (`TOP_THREADS`) and the element's on four
+(`THREADS`), each pinned, because a stage repeats exactly only at a fixed thread count.
+
+After `make signoff`, `make handoff` writes every level's GDS, LEF, Liberty and SPEF at three
+corners, netlist and SDC of each mode into `build/handoff` with a manifest, and `make bonding`
+writes the bonding diagram (`doc/bonding.rst`) from the final chip database. The integration
+guide is `doc/integration.rst`.
 
 ## Layout
 
