@@ -210,6 +210,16 @@ area the standard-cell area in um2 with macros left out.
      -
      - 340,700
      - :doc:`top_closure`
+   * - top-signoff-6
+     - ``rodingite``
+     - GDS with seal ring and fill of top-run-8, full sign-off
+     - +0.040
+     - 0
+     - +0.167
+     - 0
+     - 0
+     - 340,703
+     - :doc:`top_closure`
 
 The RTL freeze, and the areas measured on the frozen RTL that fix the die, are recorded in
 :doc:`rtl_freeze`.

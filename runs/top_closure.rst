@@ -190,8 +190,11 @@ after it. Sign-off (top-signoff-6, ``make signoff-top``) read the same setup sla
          fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_core.u_lb_xbar._1453_/X 314 fF (at most 300)
 
 DRC came out clean, so the denser Metal2 fill round the AFE cleared the window that top-run-6
-left at 24.63%, and the run's open-item row for DRC was removed before the run was repeated
-for its verdict. The cell area rose from 308,800 um2 in top-run-6 to 340,700 um2, mostly in
+left at 24.63%. The first pass failed only on the open-item row for DRC, which then had nothing
+under it; the row was removed and the run repeated on the same layout::
+
+   SIGNOFF OPEN rodingite (not signed off): 30 passed; open: electrical; not applicable: frozen, rebuilt, faults
+ The cell area rose from 308,800 um2 in top-run-6 to 340,700 um2, mostly in
 hold delay cells from the wider func fast margin at global route.
 
 An ECO that sizes up the driver of each pin over its capacitance limit was tried on the

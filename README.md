@@ -37,7 +37,7 @@ not from an empty checkout.
 | Core clock at the slow corner, element | 8.333 ns | setup +0.085 ns, hold +0.042 ns, routed and extracted | pe-signoff-4 |
 | Core clock at the slow corner, chip | 8.333 ns | setup +0.040 ns; hold +0.167 ns at the fast corner, +0.276 ns in shift at the slow one | top-signoff-6 |
 | Throughput | at most 4.0 core cycles per sample | 4.000 | bench run `workload` |
-| Cells, both levels | about 30,000 | 29,713 without buffers | top-signoff-6 |
+| Cells, both levels | about 30,000 | 29,713 synthesized, each element counted | top-signoff-6 |
 | Starting utilization | 52% | 51.8% element, 51.7% chip | floorplans of pe-signoff-4 and top-run-8 |
 | Die | square, from 52% utilization | 2,780 um | top-run-8 |
 | Chip clock insertion and skew | 3.5 ns, 0.6 ns | 2.631 ns mean at the top's registers, skew 0.579 ns | top-signoff-6 |
