@@ -12,16 +12,20 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set corner_names {slow slow_1p08V_125C fast fast_1p32V_m40C}
 
 # Cell, pad, SRAM and front-end views of one corner
+# The cell views are the ones that the flow and sign-off read, named by the make target
+# (FLAT_CELL_LIB_SLOW and FLAT_CELL_LIB_FAST): the kit's own copy is a later revision whose
+# wire loads and delays differ, and with it this check read the formatter's worst path 0.091 ns
+# worse than sign-off did on the same netlist and parasitics (top-signoff-6).
 proc corner_libraries {corner} {
   set kit $::kit
   if {$corner eq "slow"} {
-    return [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    return [list $::env(FLAT_CELL_LIB_SLOW) \
               $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
               $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
               $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
               views/cis_afe/cis_afe_slow.lib]
   }
-  return [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  return [list $::env(FLAT_CELL_LIB_FAST) \
             $kit/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
             $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
             $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \

@@ -34,12 +34,14 @@ check-scan:
 	exit $$status
 
 # Flat timing in both modes at both corners, then flat clock insertion and skew
+# The cell views are the flow's, which sign-off reads too
+FLAT_LIBS = FLAT_CELL_LIB_SLOW=$(TOP_CELL_LIB_SLOW) FLAT_CELL_LIB_FAST=$(TOP_CELL_LIB_FAST)
 check-flat:
 	@mkdir -p $(CHECKS_LOGS)
 	@status=0; \
-	FLAT_SIGNOFF_DIR=$(CHECKS_SIGNOFF) sta -no_init -exit scripts/flat_timing.tcl 2>&1 \
+	FLAT_SIGNOFF_DIR=$(CHECKS_SIGNOFF) $(FLAT_LIBS) sta -no_init -exit scripts/flat_timing.tcl 2>&1 \
 	  | tee $(CHECKS_LOGS)/flat_timing.log || status=1; \
-	FLAT_SIGNOFF_DIR=$(CHECKS_SIGNOFF) sta -no_init -exit scripts/clock_insertion.tcl 2>&1 \
+	FLAT_SIGNOFF_DIR=$(CHECKS_SIGNOFF) $(FLAT_LIBS) sta -no_init -exit scripts/clock_insertion.tcl 2>&1 \
 	  | tee $(CHECKS_LOGS)/clock_insertion.log || status=1; \
 	exit $$status
 
