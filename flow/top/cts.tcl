@@ -12,7 +12,7 @@ set block [ord::get_db_block]
 
 # Legalize the trunk and cluster buffers, then hold them where they are
 step "placing the trunk"
-detailed_placement -max_displacement {200 200}
+legalize 200
 foreach cell [get_cells {core_clk_root core_clk_trunk_* afe_cluster_* element_clock_*}] {
   [sta::sta_to_db_inst $cell] setPlacementStatus FIRM
 }
@@ -27,6 +27,26 @@ foreach net [get_nets {core_clk_trunk_* element_clock_north_net element_clock_so
   assign_ndr -ndr clock_trunk -net [get_full_name $net]
 }
 
+# Hold the tree builder off the seam between the two back-to-back line buffers
+# The builder steers round macros and hard blockages but saw the 4 um seam, which has no rows,
+# as free: it put the tap's root and two branch buffers there, and the legalizer moved them
+# 208 um (top-run-8). The blockage stands only while the tree is built, since the global placer
+# counts a placement blockage as fixed area in every region.
+set seams {}
+set line_buffers [lsort -integer -index 0 [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(LB_SRAM)} continue
+  set box [$inst getBBox]
+  list [$box yMin] [$box yMax] [$box xMin] [$box xMax]
+}]]
+foreach lower [lrange $line_buffers 0 end-1] upper [lrange $line_buffers 1 end] {
+  lassign $lower y0 top x0 x1
+  lassign $upper bottom y1
+  if {$bottom > $top && $bottom - $top < 20 * [$block getDbUnitsPerMicron]} {
+    lappend seams [odb::dbBlockage_create $block $x0 $top $x1 $bottom]
+  }
+}
+puts "cts: [llength $seams] seams between line buffers blocked while the tree is built"
+
 # Build the register trees below the trunk's tap and from the host_clk pad
 # The kit's fanout limit of 8 binds clock nets too, so leaves take at most eight sinks. A
 # buffer every 200 um keeps the tree to nine levels across the die, and leaves of at least
@@ -36,6 +56,10 @@ clock_tree_synthesis -clk_nets {core_clk_tap host_clk_core} -root_buf sg13g2_buf
   -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
   -distance_between_buffers 200 -repair_clock_nets -apply_ndr none
+
+foreach seam $seams {
+  odb::dbBlockage_destroy $seam
+}
 
 # Give a register that the tree hung on a distant branch buffer a leaf of its own
 # The tree builder left two crossbar registers on a branch buffer 750 um away, whose clock
@@ -71,7 +95,7 @@ foreach net [$block getNets] {
   }
 }
 puts "cts: $far_count registers far from their branch buffer given a leaf of their own"
-detailed_placement -max_displacement {600 600}
+legalize 600
 global_connect
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -149,7 +173,7 @@ proc rank_nets {iterm desired offset radius} {
   set own [[$iterm getInst] findITerm X]
   set own_net [expr {$own eq "NULL" ? "NULL" : [$own getNet]}]
   set ranked {}
-  foreach net $::tree_nets {
+  foreach net [concat $::extra_nets $::tree_nets] {
     if {$net eq $own_net || [load_count $net] >= 8} continue
     set driver [net_driver $net]
     if {$driver eq "NULL"} continue
@@ -191,8 +215,12 @@ proc hang {iterm probes desired} {
 # Each goes on the net that brings its sinks nearest the registers' mean: the elements' pins
 # that much earlier than the mean as their own tree takes, a line buffer 0.2 ns earlier to give
 # its read more of the cycle. The second pass aims again once the first pass's loads have
-# moved the mean. The element feeds are held to the tap and below rather than reaching back
-# up the trunk.
+# moved the mean. The element feeds may also hang on the trunk's last net, one buffer ahead of
+# the tap: once the tree's buffers stayed where the builder put them, the registers' mean fell
+# by 0.12 ns and feeds from the tap reached the elements' registers 0.24 to 0.33 ns after it.
+set tap_driver [net_driver [$block findNet core_clk_tap]]
+set trunk_end_net [[$tap_driver findITerm A] getNet]
+set extra_nets {}
 set free_pins {}
 foreach cell [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_512x64_c2_bm_bist"] {
   lappend free_pins [[sta::sta_to_db_inst $cell] findITerm A_CLK]
@@ -209,7 +237,9 @@ foreach pass {1 2} {
     [tcl::mathfunc::min {*}$registers] [tcl::mathfunc::max {*}$registers] $target]
   foreach iterm $free_pins {
     set name [[$iterm getInst] getName]
+    set extra_nets {}
     if {[string match element_clock_* $name]} {
+      set extra_nets [list $trunk_end_net]
       set probes {}
       foreach driver [[[[$iterm getInst] findITerm X] getNet] getITerms] {
         if {[$driver isInputSignal]} {
@@ -253,7 +283,7 @@ step "repairing setup"
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 
 step "placing in detail"
-detailed_placement -max_displacement {600 600}
+legalize 600
 check_placement -verbose
 global_connect
 

@@ -92,13 +92,13 @@ set_divided_clock_latency $afe_clock_buffer
 
 # Legalize, letting a buffer that landed over a macro or the pad ring travel to the nearest row
 step "placing in detail"
-detailed_placement -max_displacement {1200 1200}
+legalize 1200
 check_placement -verbose
 
 step "repairing setup"
 set_divided_clock_latency $afe_clock_buffer
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
-detailed_placement -max_displacement {1200 1200}
+legalize 1200
 check_placement
 global_connect
 

@@ -24,12 +24,75 @@ file delete -force $report_path
 read_spef $::env(TOP_IN_SPEF_PREFIX)_$corner.spef
 session_slack $report_path "$mode $corner extracted"
 
+# Find the standard-cell drivers over their capacitance or slew limit
+# Pad pins, whose board loads stand above their views' limits, are left to sign-off's own
+# reading of them. Every line of the report is read, and the pins found must match the timer's
+# counts, or the stage stops.
+proc electrical_violators {} {
+  with_output_to_variable text { report_check_types -max_capacitance -max_slew -violators }
+  set section ""
+  set found [dict create max_capacitance {} max_slew {}]
+  foreach line [split $text "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [string match "Pin *" $line] || [regexp {^-+$} $line]} continue
+    if {$line eq "max capacitance"} { set section max_capacitance; continue }
+    if {$line eq "max slew"} { set section max_slew; continue }
+    if {$section eq "" || ![string match "*(VIOLATED)" $line]} {
+      error "eco: unread line in the design rule report: $line"
+    }
+    dict lappend found $section [lindex $line 0]
+  }
+  foreach {section count} [list max_capacitance [sta::max_capacitance_violation_count] max_slew [sta::max_slew_violation_count]] {
+    if {[llength [dict get $found $section]] != $count} {
+      error "eco: [llength [dict get $found $section]] $section pins read against $count counted"
+    }
+  }
+  set drivers {}
+  foreach pin [lsort -unique [concat {*}[dict values $found]]] {
+    set cell [get_cells -quiet -of_objects [get_pins -quiet $pin]]
+    if {![llength $cell] || ![regexp {^sg13g2_\w+_\d+$} [get_property $cell ref_name]] \
+          || [string match sg13g2_IOPad* [get_property $cell ref_name]]} continue
+    lappend drivers $pin
+  }
+  return $drivers
+}
+
+# Size a driver up to the next drive strength of its own function
+proc upsize_driver {pin} {
+  set cell [get_cells -of_objects [get_pins $pin]]
+  set master [get_property $cell ref_name]
+  regexp {^(sg13g2_\w+)_(\d+)$} $master -> base drive
+  set sizes {}
+  foreach lib_cell [get_lib_cells */${base}_*] {
+    set name [get_name $lib_cell]
+    if {[regexp "^${base}_(\\d+)\$" $name -> size] && $size > $drive} {
+      lappend sizes [list $size $name]
+    }
+  }
+  if {![llength $sizes]} {
+    puts "eco: $pin ($master) has no stronger size"
+    return 0
+  }
+  set next [lindex [lsort -integer -index 0 $sizes] 0 1]
+  replace_cell [get_full_name $cell] $next
+  puts "eco: $pin sized from $master to $next"
+  return 1
+}
+
 # Pass the database on unchanged when nothing misses
 # Legalization alone moves a few cells, and routing them again once stopped on a clock net
 # that no repair had touched (DRT-0206); another such routing left the scripted clock trunk
 # and element clock nets open.
 set margin 0.05
-set worst [sta::time_sta_ui [sta::worst_slack_cmd [expr {$repair eq "setup" ? "max" : "min"}]]]
+if {$repair eq "electrical"} {
+  set drivers [electrical_violators]
+  set worst [expr {[llength $drivers] ? -1.0 : 0.0}]
+  set report [open $report_path a]
+  puts $report "drivers over their capacitance or slew limit [llength $drivers]: [lrange $drivers 0 9]"
+  close $report
+} else {
+  set worst [sta::time_sta_ui [sta::worst_slack_cmd [expr {$repair eq "setup" ? "max" : "min"}]]]
+}
 if {$worst >= 0.0} {
   puts [format "eco: worst %s slack %.3f ns, nothing to repair" $repair $worst]
   write_db $::env(TOP_OUT_ODB)
@@ -53,13 +116,26 @@ foreach inst [$block getInsts] {
 step "repairing $repair in $mode at the $corner corner"
 remove_fillers
 global_route -start_incremental
-if {$repair eq "setup"} {
+if {$repair eq "electrical"} {
+  # Drivers are sized up, a step at a time, until none is over, so that every net keeps its
+  # extracted wires; the setup rounds after this stage take up what the larger inputs cost.
+  # The global route's 50% capacitance margin had left one crossbar select gate at 314 fF
+  # against 300 fF in the routed layout (top-run-8).
+  for {set round 0} {$round < 3 && [llength $drivers]} {incr round} {
+    set sized 0
+    foreach pin $drivers {
+      incr sized [upsize_driver $pin]
+    }
+    if {!$sized} break
+    set drivers [electrical_violators]
+  }
+} elseif {$repair eq "setup"} {
   repair_timing -setup -setup_margin $margin -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 } else {
   unset_dont_use sg13g2_dlygate*
   repair_timing -hold -hold_margin $margin
 }
-detailed_placement -max_displacement {600 600}
+legalize 600
 global_route -end_incremental -allow_congestion
 check_placement
 session_slack $report_path "$mode $corner repaired"

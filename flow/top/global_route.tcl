@@ -51,7 +51,7 @@ foreach element [get_cells -hierarchical -filter "ref_name == pe"] {
 }
 puts "antenna: $diodes diodes at the elements' pins and the gates that they drive"
 global_connect
-detailed_placement -max_displacement {600 600}
+legalize 600
 check_placement -verbose
 
 # Route globally
@@ -84,7 +84,7 @@ step "repairing design rules at global route"
 # repair after it.
 set_max_fanout 8 [current_design]
 repair_design -slew_margin 40 -cap_margin 50
-detailed_placement -max_displacement {600 600}
+legalize 600
 check_placement
 global_route -congestion_iterations 20 -allow_congestion -verbose
 estimate_parasitics -global_routing
@@ -102,7 +102,7 @@ global_route -start_incremental
 # its first pass over 242 endpoints after 18 minutes.
 repair_timing -setup -setup_margin 0.5 -repair_tns 100
 repair_timing -setup -setup_margin 0.5 -repair_tns 100 -max_passes 200
-detailed_placement -max_displacement {600 600}
+legalize 600
 global_route -end_incremental -allow_congestion
 
 # Route the repaired netlist afresh, since the incremental route may leave overflow behind

@@ -61,7 +61,7 @@ if {$repair eq "hold" && $mode eq "func"} {
 }
 
 step "placing in detail"
-detailed_placement -max_displacement {600 600}
+legalize 600
 check_placement -verbose
 global_connect
 

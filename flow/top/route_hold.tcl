@@ -34,7 +34,7 @@ unset_dont_use sg13g2_dlygate*
 set hold_margin [expr {$mode eq "func" && $corner eq "fast" ? 0.25 : 0.15}]
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin
-detailed_placement -max_displacement {600 600}
+legalize 600
 global_route -end_incremental -allow_congestion
 global_connect
 

@@ -57,7 +57,7 @@ TOP_LIBS_FAST := $(TOP_CELL_LIB_FAST) $(KIT_IO_LIB_FAST) $(LB_SRAM_LIB_FAST) $(A
 
 export TOP_REPORT_DIR := $(TOP_BUILD)/reports
 export TOP_SDC TOP_UTILIZATION TOP_CELL_LIB_SLOW KIT_IO_LIB_SLOW LB_SRAM_LIB_SLOW AFE_LIB_SLOW
-export TOP_LEFS TOP_LIBS_SLOW TOP_LIBS_FAST TOP_PE_LIB_SLOW
+export TOP_LEFS TOP_LIBS_SLOW TOP_LIBS_FAST TOP_PE_LIB_SLOW LB_SRAM
 
 STAMP ?= python3 flow/common/stamp.py $@ $(filter-out FORCE,$^)
 # The top runs on eight threads and the element on THREADS, each pinned, since a stage repeats
@@ -212,7 +212,8 @@ $(TOP_BUILD)/6_2_detail_route.odb: $(TOP_STAMPS)/6_2_detail_route
 	$(call top_stage,6_2_detail_route,TOP_IN_ODB=$(TOP_BUILD)/6_1_route.odb TOP_OUT_ODB=$(TOP_BUILD)/6_2_detail_route.odb TOP_OUT_SPEF_PREFIX=$(TOP_WORK)/6_2_detail_route $(TOP_OPENROAD) flow/top/detail_route.tcl)
 
 # Timing ECO on the routed database, one mode at one corner a session, each on the extraction
-# of the stage before: setup in func at the slow corner twice, since the nets routed again come
+# of the stage before: drivers over their capacitance or slew limit sized up first, then setup
+# in func at the slow corner twice, since the nets routed again come
 # out longer than the repair saw them (a trial on the top-run-4 database read +0.051 ns after
 # sizing and -0.253 ns once routed and extracted), then hold in shift at the slow corner, where
 # the scan inputs into the elements are closest, and in func at the fast corner
@@ -226,7 +227,8 @@ $(TOP_BUILD)/$(1).odb: $(TOP_STAMPS)/$(1)
 	$$(call top_stage,$(1),TOP_STAGE=$(1) TOP_MODE=$(3) TOP_CORNER=$(4) TOP_REPAIR=$(5) TOP_IN_ODB=$(TOP_BUILD)/$(2).odb TOP_IN_SPEF_PREFIX=$(TOP_WORK)/$(2) TOP_OUT_ODB=$$@ TOP_OUT_SPEF_PREFIX=$(TOP_WORK)/$(1) $(TOP_OPENROAD) flow/top/eco.tcl)
 endef
 
-$(eval $(call top_eco,6_2_1_eco_setup,6_2_detail_route,func,slow,setup))
+$(eval $(call top_eco,6_2_0_eco_electrical,6_2_detail_route,func,slow,electrical))
+$(eval $(call top_eco,6_2_1_eco_setup,6_2_0_eco_electrical,func,slow,setup))
 $(eval $(call top_eco,6_2_2_eco_setup,6_2_1_eco_setup,func,slow,setup))
 $(eval $(call top_eco,6_2_3_eco_hold_shift,6_2_2_eco_setup,shift,slow,hold))
 $(eval $(call top_eco,6_2_4_eco_hold_func,6_2_3_eco_hold_shift,func,fast,hold))

@@ -190,6 +190,42 @@ proc join_region {inst} {
   }
 }
 
+# Legalize, with every cell that a tree or a repair put inside a region joined to its group
+# first, and report the cells that moved far
+# The legalizer holds cells outside a region's group out of it: the clock tree's buffers that the
+# tree builder put by the formatter's registers were moved up to 304 um out of its region, and
+# the leaves that they drove came out late by up to 0.35 ns (top-run-8, 5_2_cts).
+proc legalize {displacement} {
+  set block [ord::get_db_block]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {[$inst getGroup] eq "NULL"} {
+      join_region $inst
+    }
+    dict set before [$inst getName] [$inst getLocation]
+  }
+  detailed_placement -max_displacement [list $displacement $displacement]
+  set moves {}
+  set units [$block getDbUnitsPerMicron]
+  dict for {name place} $before {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    lassign $place x0 y0
+    lassign [$inst getLocation] x1 y1
+    set distance [expr {double(abs($x1 - $x0) + abs($y1 - $y0)) / $units}]
+    if {$distance > 50.0} {
+      lappend moves [list $distance $name [[$inst getMaster] getName]]
+    }
+  }
+  set moves [lsort -real -decreasing -index 0 $moves]
+  puts [format "legalize: %d cells moved over 50 um" [llength $moves]]
+  foreach move [lrange $moves 0 4] {
+    lassign $move distance name master
+    puts [format "legalize: %s (%s) moved %.1f um" $name $master $distance]
+  }
+}
+
 # Read the element's clock insertion from its slow view
 proc element_insertion {} {
   set view [open $::env(TOP_PE_LIB_SLOW)]
