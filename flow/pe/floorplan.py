@@ -10,7 +10,7 @@ import openroad
 tech = openroad.Tech()
 for lef in (os.environ["KIT_TECH_LEF"], os.environ["KIT_CELL_LEF"], os.environ["UCODE_SRAM_LEF"]):
     tech.readLef(lef)
-tech.readLiberty(os.environ["KIT_CELL_LIB_SLOW"])
+tech.readLiberty(os.environ["PE_CELL_LIB_SLOW"])
 tech.readLiberty(os.environ["UCODE_SRAM_LIB_SLOW"])
 design = openroad.Design(tech)
 design.readVerilog(os.environ["PE_SYNTH_NETLIST"])

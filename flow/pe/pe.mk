@@ -11,9 +11,8 @@ PE_CAP_MARGIN ?= 20
 PE_SDC := constraints/pe.sdc
 
 PE_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PE_DESIGN))
-PE_KIT_VIEWS := $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_CELL_LIB_SLOW) $(UCODE_SRAM_LEF) $(UCODE_SRAM_LIB_SLOW)
 
-# Timing views from placement on, with the platform's cell Liberty that sign-off reads
+# Cell Liberty in every stage from synthesis on: the platform's copy, which sign-off reads
 PE_CELL_LIB_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 PE_CELL_LIB_SLOW := $(PE_CELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib
 PE_CELL_LIB_TYP := $(PE_CELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib
@@ -22,6 +21,7 @@ PE_TIMING_VIEWS := $(PE_CELL_LIB_SLOW) $(PE_CELL_LIB_TYP) $(PE_CELL_LIB_FAST) \
   $(UCODE_SRAM_LIB_SLOW) $(UCODE_SRAM_LIB_TYP) $(UCODE_SRAM_LIB_FAST)
 PE_TIMING_SCRIPTS := flow/pe/corners.tcl flow/common/kit.tcl
 export PE_CELL_LIB_SLOW PE_CELL_LIB_TYP PE_CELL_LIB_FAST
+PE_KIT_VIEWS := $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(PE_CELL_LIB_SLOW) $(UCODE_SRAM_LEF) $(UCODE_SRAM_LIB_SLOW)
 
 export PE_TOP := pe
 export PE_REPORT_DIR := $(PE_BUILD)/reports
@@ -52,7 +52,7 @@ pe-place: $(PE_BUILD)/4_place.odb $(PE_REPORT_DIR)/4_place_func.txt $(PE_REPORT_
   $(PE_REPORT_DIR)/4_place.png
 
 # Synthesis
-$(PE_STAMPS)/1_synth: $(PE_RTL) flow/pe/synth.tcl flow/pe/abc.script $(KIT_CELL_LIB_SLOW) $(UCODE_SRAM_LIB_SLOW) FORCE
+$(PE_STAMPS)/1_synth: $(PE_RTL) flow/pe/synth.tcl flow/pe/abc.script $(PE_CELL_LIB_SLOW) $(UCODE_SRAM_LIB_SLOW) FORCE
 	@$(STAMP) --value "rtl $(PE_RTL)"
 
 $(PE_BUILD)/1_synth.v: $(PE_STAMPS)/1_synth

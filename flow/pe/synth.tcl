@@ -3,7 +3,7 @@
 yosys -import
 
 set top $::env(PE_TOP)
-set cell_lib $::env(KIT_CELL_LIB_SLOW)
+set cell_lib $::env(PE_CELL_LIB_SLOW)
 set out_netlist $::env(PE_SYNTH_NETLIST)
 set report_dir $::env(PE_REPORT_DIR)
 

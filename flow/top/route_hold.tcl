@@ -32,10 +32,12 @@ session_slack $report_path "$mode $corner routed"
 step "repairing hold in $mode at the $corner corner"
 unset_dont_use sg13g2_dlygate*
 set hold_margin [expr {$mode eq "func" && $corner eq "fast" ? 0.25 : 0.15}]
-global_route -start_incremental
+# The repair runs outside incremental routing, whose legalizer moves a cell at most 500 sites
+# and 100 rows: a delay cell that the repair put by a pad, beyond that from any row, stopped it
+# (DPL-0036, hold4172 in the first run of this flow). The wider legalization below places it,
+# and the netlist is routed again afresh.
 repair_timing -hold -hold_margin $hold_margin
 legalize 600
-global_route -end_incremental -allow_congestion
 global_connect
 
 # Route the repaired netlist afresh
