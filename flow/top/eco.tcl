@@ -83,7 +83,10 @@ proc upsize_driver {pin} {
 # Legalization alone moves a few cells, and routing them again once stopped on a clock net
 # that no repair had touched (DRT-0206); another such routing left the scripted clock trunk
 # and element clock nets open.
-set margin 0.05
+# Setup is repaired to 0.25 ns, since the nets that the repair touches come out longer once
+# routed again: in the first run of this flow two rounds to 0.05 ns read +0.051 and +0.066 ns
+# and then -0.256 and -0.157 ns extracted. Hold keeps 0.05 ns.
+set margin [expr {$repair eq "setup" ? 0.25 : 0.05}]
 if {$repair eq "electrical"} {
   set drivers [electrical_violators]
   set worst [expr {[llength $drivers] ? -1.0 : 0.0}]

@@ -213,7 +213,7 @@ $(TOP_BUILD)/6_2_detail_route.odb: $(TOP_STAMPS)/6_2_detail_route
 
 # Timing ECO on the routed database, one mode at one corner a session, each on the extraction
 # of the stage before: drivers over their capacitance or slew limit sized up first, then setup
-# in func at the slow corner twice, since the nets routed again come
+# in func at the slow corner three times, since the nets routed again come
 # out longer than the repair saw them (a trial on the top-run-4 database read +0.051 ns after
 # sizing and -0.253 ns once routed and extracted), then hold in shift at the slow corner, where
 # the scan inputs into the elements are closest, and in func at the fast corner
@@ -230,9 +230,10 @@ endef
 $(eval $(call top_eco,6_2_0_eco_electrical,6_2_detail_route,func,slow,electrical))
 $(eval $(call top_eco,6_2_1_eco_setup,6_2_0_eco_electrical,func,slow,setup))
 $(eval $(call top_eco,6_2_2_eco_setup,6_2_1_eco_setup,func,slow,setup))
-$(eval $(call top_eco,6_2_3_eco_hold_shift,6_2_2_eco_setup,shift,slow,hold))
-$(eval $(call top_eco,6_2_4_eco_hold_func,6_2_3_eco_hold_shift,func,fast,hold))
-TOP_ECO_LAST := 6_2_4_eco_hold_func
+$(eval $(call top_eco,6_2_3_eco_setup,6_2_2_eco_setup,func,slow,setup))
+$(eval $(call top_eco,6_2_4_eco_hold_shift,6_2_3_eco_setup,shift,slow,hold))
+$(eval $(call top_eco,6_2_5_eco_hold_func,6_2_4_eco_hold_shift,func,fast,hold))
+TOP_ECO_LAST := 6_2_5_eco_hold_func
 
 # Fill cells only near the logic, leaving the open rows to the chip's Activ fill
 $(TOP_STAMPS)/6_3_trim_fill: $(TOP_BUILD)/$(TOP_ECO_LAST).odb flow/top/trim_fill.py FORCE
