@@ -24,9 +24,10 @@ file delete -force $report_path
 read_spef $::env(TOP_IN_SPEF_PREFIX)_$corner.spef
 session_slack $report_path "$mode $corner extracted"
 
-# Find the standard-cell drivers over their capacitance or slew limit
-# Pad pins, whose board loads stand above their views' limits, are left to sign-off's own
-# reading of them. Every line of the report is read, and the pins found must match the timer's
+# Find the standard-cell drivers and the input pads' core-side pins over their capacitance or
+# slew limit
+# Pad pins that face the board, whose loads stand above their views' limits, are left to
+# sign-off's own reading of them. Every line of the report is read, and the pins found must match the timer's
 # counts, or the stage stops.
 proc electrical_violators {} {
   with_output_to_variable text { report_check_types -max_capacitance -max_slew -violators }
@@ -50,17 +51,45 @@ proc electrical_violators {} {
   set drivers {}
   foreach pin [lsort -unique [concat {*}[dict values $found]]] {
     set cell [get_cells -quiet -of_objects [get_pins -quiet $pin]]
-    if {![llength $cell] || ![regexp {^sg13g2_\w+_\d+$} [get_property $cell ref_name]] \
-          || [string match sg13g2_IOPad* [get_property $cell ref_name]]} continue
-    lappend drivers $pin
+    if {![llength $cell]} continue
+    set master [get_property $cell ref_name]
+    if {[string match sg13g2_IOPad* $master]} {
+      if {[string match */p2c $pin]} {
+        lappend drivers $pin
+      }
+    } elseif {[regexp {^sg13g2_\w+_\d+$} $master]} {
+      lappend drivers $pin
+    }
   }
   return $drivers
 }
 
-# Size a driver up to the next drive strength of its own function
+# Size a driver up to the next drive strength of its own function, or buffer an input pad's
+# core-side pin at the core's edge beside it
+# In the first run of this flow the test_mode pad drove 459 fF of wire to two buffers 900 and
+# 1,350 um away, and its p2c pin's edge took 1.243 ns at the slow corner against 1.2 ns.
 proc upsize_driver {pin} {
   set cell [get_cells -of_objects [get_pins $pin]]
   set master [get_property $cell ref_name]
+  if {[string match sg13g2_IOPad* $master]} {
+    set block [ord::get_db_block]
+    set pad [get_full_name $cell]
+    set box [[[$block findInst $pad] findITerm p2c] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + 5000), [$core xMax] - 5000) / 1000.0}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + 5000), [$core yMax] - 5000) / 1000.0}]
+    set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
+    # The new net has no parasitics until it is routed, so a pad is buffered once a stage
+    if {[info exists ::buffered_pads] && $pad in $::buffered_pads} {
+      puts "eco: $pin is buffered already"
+      return 0
+    }
+    lappend ::buffered_pads $pad
+    insert_buffer -net $net -buffer_cell sg13g2_buf_16 -location [list $x $y] \
+      -buffer_name ${pad}_eco_buffer -net_name ${pad}_eco_net
+    puts [format "eco: %s buffered by %s_eco_buffer at (%.1f, %.1f)" $pin $pad $x $y]
+    return 1
+  }
   regexp {^(sg13g2_\w+)_(\d+)$} $master -> base drive
   set sizes {}
   foreach lib_cell [get_lib_cells */${base}_*] {
