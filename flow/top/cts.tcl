@@ -173,7 +173,7 @@ proc rank_nets {iterm desired offset radius} {
   set own [[$iterm getInst] findITerm X]
   set own_net [expr {$own eq "NULL" ? "NULL" : [$own getNet]}]
   set ranked {}
-  foreach net [concat $::extra_nets $::tree_nets] {
+  foreach net $::tree_nets {
     if {$net eq $own_net || [load_count $net] >= 8} continue
     set driver [net_driver $net]
     if {$driver eq "NULL"} continue
@@ -215,12 +215,10 @@ proc hang {iterm probes desired} {
 # Each goes on the net that brings its sinks nearest the registers' mean: the elements' pins
 # that much earlier than the mean as their own tree takes, a line buffer 0.2 ns earlier to give
 # its read more of the cycle. The second pass aims again once the first pass's loads have
-# moved the mean. The element feeds may also hang on the trunk's last net, one buffer ahead of
-# the tap: once the tree's buffers stayed where the builder put them, the registers' mean fell
-# by 0.12 ns and feeds from the tap reached the elements' registers 0.24 to 0.33 ns after it.
-set tap_driver [net_driver [$block findNet core_clk_tap]]
-set trunk_end_net [[$tap_driver findITerm A] getNet]
-set extra_nets {}
+# moved the mean. The element feeds are held to the tap and below rather than reaching back
+# up the trunk. Hung one trunk buffer earlier, where this estimate put them 0.13 to 0.23 ns
+# late, their double-width routes brought the elements' registers 0.1 to 0.3 ns before the
+# top's median once routed, and flat skew read 0.681 ns (first clean build of this flow).
 set free_pins {}
 foreach cell [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_512x64_c2_bm_bist"] {
   lappend free_pins [[sta::sta_to_db_inst $cell] findITerm A_CLK]
@@ -237,9 +235,7 @@ foreach pass {1 2} {
     [tcl::mathfunc::min {*}$registers] [tcl::mathfunc::max {*}$registers] $target]
   foreach iterm $free_pins {
     set name [[$iterm getInst] getName]
-    set extra_nets {}
     if {[string match element_clock_* $name]} {
-      set extra_nets [list $trunk_end_net]
       set probes {}
       foreach driver [[[[$iterm getInst] findITerm X] getNet] getITerms] {
         if {[$driver isInputSignal]} {
