@@ -156,8 +156,7 @@ No register is clocked by a divided clock. In the shift mode ``core_clk`` and ``
 at 25 MHz. The chip is timed with a clock uncertainty of 0.25 ns for setup and 0.05 ns for hold
 on each clock. The ``core_clk`` insertion from its
 pad to any register is at most 3.5 ns with a skew of 0.6 ns. Counted flat through the elements'
-own trees it is 2.880 ns with a skew of 0.716 ns, which misses the skew (``make checks`` on
-top-signoff-6).
+own trees it is 2.700 ns with a skew of 0.583 ns (``make checks`` on top-signoff-8).
 
 
 Timing at the pins
@@ -196,7 +195,7 @@ with 10 pF.
 
 The host port is system-synchronous, so the host and the chip must see ``host_clk`` at their
 pins with a skew that fits in these figures. The analog pins carry no digital timing. In
-top-signoff-6 every port path of the functional mode meets these figures at the slow and the
+top-signoff-8 every port path of the functional mode meets these figures at the slow and the
 fast corner.
 
 
@@ -239,7 +238,7 @@ In test mode the host data pads feed eight scan chains and the output data pads 
    * - Chain
      - Clock
      - Registers
-     - Length in top-signoff-6
+     - Length in top-signoff-8
    * - 0 to 4
      - ``core_clk``
      - element k and a share of the top's core registers
@@ -269,7 +268,7 @@ Connection
 ~~~~~~~~~~
 
 The AFE stands in R0 flush with the east core edge, halfway up, from (2029.28, 1236.06) to
-(2429.28, 1536.06) um in die coordinates (top-run-8). Its signal pins face the core on its west
+(2429.28, 1536.06) um in die coordinates (top-run-10). Its signal pins face the core on its west
 edge and its analog and 3.3 V supply pins face the east pads.
 
 .. list-table::
@@ -375,12 +374,12 @@ levels because an element's drop adds to the top's drop at the element's supply 
      - Run
    * - ``rodingite``
      - 2.0%
-     - 0.86%
-     - top-signoff-6
+     - 0.76%
+     - top-signoff-8
    * - ``pe``
      - 1.0%
      - 0.034%
-     - pe-signoff-4
+     - pe-signoff-5
 
 The drops are taken at the power of the sustained workload. The AFE's 4 mA is drawn at
 its ``VDD`` and ``VSS`` bars and is part of the top's figure. The specification gives the
@@ -460,28 +459,11 @@ The views are made as follows:
 Open items
 ----------
 
-The chip misses the items below, which the sign-off open-item list (``signoff/pending``) holds
-under the same keys. When an item there changes or is closed, change or remove its row here.
-The element has none.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 52 18
-
-   * - Item
-     - Figure
-     - Run
-   * - ``rodingite:electrical:*``
-     - capacitance over the limit on 1 pin, ``u_core.u_lb_xbar._1453_/X`` at 314 fF against
-       300 fF at the slow corner
-     - top-signoff-6
-   * - ``flat_timing``
-     - flat across both levels, setup -0.051 ns on 4 endpoints in the functional mode at the
-       slow corner; hold, the shift mode and the fast corner pass
-     - top-signoff-6 and pe-signoff-4
-   * - ``clock_insertion``
-     - flat ``core_clk`` insertion 2.880 ns passes, flat skew 0.716 ns against 0.6 ns
-     - top-signoff-6 and pe-signoff-4
+The sign-off open-item list (``signoff/pending``) is empty: the chip (top-signoff-8) and the
+element (pe-signoff-5) are signed off, and the project's checks pass on them. Two figures are
+met with little in hand: setup at the slow corner, +0.015 ns on the arbiter's ``host_pending``
+register into line buffer 3's ``A_ADDR``, and the flat ``core_clk`` skew, 0.583 ns against
+0.6 ns.
 
 The layout draws no bond pads, since the kit's pad cells end at a bond pin. The bonding
 diagram gives the squares where they and their passivation openings must go.

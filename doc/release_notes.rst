@@ -1,13 +1,15 @@
 Rodingite-IPU release notes
 ===========================
 
-Release 1.0
+Release 1.1
 -----------
 
-Release 1.0 is the design at commit 3fa8a77, whose flow built the chip database top-run-8,
-signed off as top-signoff-6, and the element database signed off as pe-signoff-4. Both were
-built by make in one build folder, stage by stage as their inputs changed, and not from an
-empty checkout. The documents and records of the release follow that commit.
+Release 1.1 is the design at commit 311eb4a, whose flow (that of commit ea87c78) built the chip
+database top-run-10, signed off as top-signoff-8, and the element database signed off as
+pe-signoff-5. The element was built by make from an empty build folder. The chip was built
+from an empty folder as top-run-9 up to its clock trunk, and top-run-10 was built on from the
+clock tree in a copy of that folder, after the tree stage changed. The RTL is unchanged from
+release 1.0.
 
 .. list-table:: Sign-off state
    :header-rows: 1
@@ -17,17 +19,36 @@ empty checkout. The documents and records of the release follow that commit.
      - Verdict
      - Open
    * - ``pe``
-     - pe-signoff-4
+     - pe-signoff-5
      - SIGNOFF PASS
      - none
    * - ``rodingite``
-     - top-signoff-6
-     - SIGNOFF OPEN
-     - electrical, one pin
+     - top-signoff-8
+     - SIGNOFF PASS
+     - none
 
-The chip is not signed off. Its setup slack is +0.040 ns at the slow corner, its hold slack
-+0.167 ns at the fast corner, and DRC, LVS, antennas, IR drop (0.86%) and the clock checks
-pass.
+The chip's setup slack is +0.015 ns at the slow corner, its hold slack +0.136 ns at the fast
+corner and +0.120 ns in ``shift`` at the slow one; DRC, LVS, antennas, electrical rules, IR
+drop (0.76%) and the clock checks pass. The project's checks pass too: flat timing across
+both levels (8 of 8 items), flat ``core_clk`` insertion 2.700 ns and skew 0.583 ns over 5,300
+registers, scan shift through all nine chains, the four-state reset and the eleven targets.
+
+Changes from release 1.0, each recorded in the chip timing closure runs:
+
+- The flat timing check reads the flow's cell Liberty, which sign-off reads; with the kit's
+  later revision it had read 0.091 ns worse on the same layout.
+- Legalization joins each cell that stands in a region to the region's group, and the seam
+  between the back-to-back line buffers is blocked while the clock tree is built, so the
+  tree's buffers stay where the tree builder put them (304 had been moved over 20 um).
+- The first ECO stage sizes up every driver over its capacitance or slew limit and buffers an
+  input pad's core-side pin at the core's edge; the setup ECO repairs to 0.25 ns, three times.
+- Hold repair at global route runs outside incremental routing, whose legalizer could not
+  place a delay cell by a pad.
+- The element's synthesis and floorplan read the platform's cell Liberty that the rest of the
+  flow and sign-off read; its netlist and views are unchanged by it.
+
+Release 1.0 (commit 3fa8a77, top-signoff-6) was SIGNOFF OPEN on one pin over its capacitance
+limit, and missed flat timing (-0.051 ns) and flat clock skew (0.716 ns).
 
 Hand-off
 --------
@@ -49,20 +70,15 @@ Open items
    * - Item
      - Figure
      - Reason
-   * - Capacitance (sign-off electrical)
-     - ``u_core.u_lb_xbar._1453_/X``, 314 fF against 300 fF at the slow corner
-     - The crossbar gate's routed load came out above the global route's estimate, after a
-       50% margin there. Sizing it up in the ECO was tried on the routed database and left
-       setup at -0.016 ns once routed again, so it is not in the flow.
-   * - Flat timing (project check)
-     - setup -0.051 ns on 4 endpoints in ``func`` at the slow corner, TNS -0.119 ns
-     - Timed flat, with each element's netlist and parasitics in place of its Liberty, the
-       worst path (the formatter's ``read_ptr[0]`` into ``head_byte[2]``) reads -0.051 ns,
-       where sign-off reads +0.040 ns for the whole chip. The cause was not found.
-   * - Flat clock skew (project check)
-     - 0.716 ns over 5,300 registers against 0.6 ns
-     - Element 2's registers are reached at 2.164 ns and the crossbar's transport registers
-       at 2.880 ns. Sign-off, which takes each element at its clock pin, reads 0.579 ns.
+   * - Setup margin
+     - +0.015 ns at the slow corner, the arbiter's ``host_pending`` register into line
+       buffer 3's ``A_ADDR``
+     - Hold delay cells for the SRAM's address hold at the fast corner (up to 0.64 ns in its
+       tables) sit on the same paths. Met, with little in hand.
+   * - Flat clock skew
+     - 0.583 ns against 0.6 ns
+     - Met, with 0.017 ns in hand: the elements' registers are reached from 2.117 ns, the top's
+       latest at 2.700 ns.
    * - Bond pads
      - none drawn
      - The kit's pad cells end at a bond pin and draw no bond pad. The bonding diagram gives

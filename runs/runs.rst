@@ -220,6 +220,46 @@ area the standard-cell area in um2 with macros left out.
      - 0
      - 340,703
      - :doc:`top_closure`
+   * - pe-signoff-5
+     - ``pe``
+     - GDS from an empty build folder, cell Liberty of sign-off from synthesis on, full sign-off
+     - +0.085
+     - 0
+     - +0.042
+     - 0
+     - 0
+     - 106,961
+     - :doc:`top_closure`
+   * - top-run-9
+     - ``rodingite``
+     - GDS from an empty build folder, full sign-off (top-signoff-7: all but ``record`` pass)
+     - +0.155
+     - 0
+     - +0.183
+     - 0
+     - 0
+     - 344,284
+     - :doc:`top_closure`
+   * - top-run-10
+     - ``rodingite``
+     - top-run-9 rebuilt from the clock tree on, GDS with seal ring and fill
+     - +0.015
+     - 0
+     - +0.136
+     - 0
+     - 0
+     - 342,548
+     - :doc:`top_closure`
+   * - top-signoff-8
+     - ``rodingite``
+     - full sign-off of top-run-10, SIGNOFF PASS; ``make checks`` passes
+     - +0.015
+     - 0
+     - +0.136
+     - 0
+     - 0
+     - 342,548
+     - :doc:`top_closure`
 
 The RTL freeze, and the areas measured on the frozen RTL that fix the die, are recorded in
 :doc:`rtl_freeze`.

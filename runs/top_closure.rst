@@ -194,7 +194,8 @@ left at 24.63%. The first pass failed only on the open-item row for DRC, which t
 under it; the row was removed and the run repeated on the same layout::
 
    SIGNOFF OPEN rodingite (not signed off): 30 passed; open: electrical; not applicable: frozen, rebuilt, faults
- The cell area rose from 308,800 um2 in top-run-6 to 340,700 um2, mostly in
+
+The cell area rose from 308,800 um2 in top-run-6 to 340,700 um2, mostly in
 hold delay cells from the wider func fast margin at global route.
 
 An ECO that sizes up the driver of each pin over its capacitance limit was tried on the
@@ -207,3 +208,150 @@ chains, the four-state reset and the eleven targets, and failed flat timing (set
 4 endpoints in ``func`` at the slow corner, worst the formatter's ``read_ptr[0]`` into
 ``head_byte[2]``) and the flat clock skew (0.716 ns against 0.6 ns, element 2's registers at
 2.164 ns and the crossbar's transport registers at 2.880 ns). Neither cause was run down.
+
+Causes of the last misses
+-------------------------
+
+Each miss that top-signoff-6 and its checks left was read down to its cause on that run's
+databases and reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Miss
+     - Cause found
+     - Fix
+   * - flat timing, setup -0.051 ns (formatter ``read_ptr[0]`` into ``head_byte[2]``)
+     - The flat check read the kit's cell Liberty, revision 0.1.4, where the flow and sign-off
+       read the platform's copy, 0.1.3, whose pin capacitances and delays differ slightly.
+       On the same netlist and SPEF, every net of the path carried 2 to 4% more load, and the
+       path read 0.091 ns worse than sign-off's report of it.
+     - The flat check takes the flow's cell Liberty from make. On the top-signoff-6 databases
+       it then reads +0.040 ns, as sign-off does, and passes 8 of 8 items.
+   * - flat clock skew 0.716 ns
+     - The legalizer holds cells that are not in a region's group out of the region. The tree
+       builder put leaf and branch buffers beside the formatter's registers, inside its
+       region, and the legalization after the tree moved 304 cells over 20 um, up to 303.5 um.
+       It also put the tap's root and two branch buffers in the 4 um seam between the
+       back-to-back line buffers, which has no rows, and they were moved 208 um. The late
+       crossbar registers (2.84 to 2.88 ns) hung on ``clkbuf_leaf_335``, 500 um from its
+       branch buffer, whose net carried 0.449 pF.
+     - Legalization joins every cell that stands in a region to its group first, and the seam
+       is a placement blockage while the tree is built: in a trial on the top-run-8 tree stage
+       one cell moved over 20 um (20.4 um), and the flat skew of the tree stage's estimate fell
+       from 0.460 to 0.382 ns.
+   * - electrical, ``_1453_/X`` 314 fF against 300 fF
+     - The detailed route of the crossbar select net came out above the global route's
+       estimate, after its 50% margin.
+     - A first ECO stage sizes up each driver over its capacitance or slew limit, a step a
+       time, before the setup rounds. On the top-run-8 database it took ``_1453_`` to
+       ``sg13g2_and4_2``, left no core pin over its limit and kept setup at +0.040 ns once
+       routed and extracted again (the third attempt at this class).
+
+top-run-9: the first build from an empty folder
+-----------------------------------------------
+
+top-run-9 is the chip built by make from a fresh clone in an empty build folder, with the
+element from an empty folder too (pe-signoff-5, below). It met three troubles on the way, each
+fixed in the flow and the run taken up again from the stage that changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Trouble
+     - Cause and fix
+   * - 6_1_2, hold repair at global route in ``shift`` at the slow corner
+     - stopped, DPL-0036 on ``hold4172``
+     - The repair's incremental legalizer moves a cell at most 500 sites and 100 rows, and a
+       delay cell put by the ``host_data[5]`` pad lay further than that from any row. The
+       repair now runs outside incremental routing, the stage's own legalization placed the
+       cell 415 um away, and the netlist is routed afresh after it, as before.
+   * - detailed route, then two setup ECO rounds
+     - -1.630 ns after detailed routing; the rounds read +0.051 and +0.066 ns by sizing and
+       -0.256 and -0.157 ns once routed and extracted
+     - Hold delay cells sit on the SRAM address paths, three on the worst one: the SRAM's
+       ``A_ADDR`` hold at the fast corner is up to 0.64 ns in its tables. The setup rounds
+       repair to 0.25 ns now, and there are three: the first round then read +0.155 ns once
+       routed, and the others passed through.
+   * - sign-off's electrical group on the final database (``--only``)
+     - the capacitance miss gone; ``u_pad_test_mode/p2c`` slew 1.243 ns against 1.2 ns
+     - The pad drove 459 fF of wire to two buffers 900 and 1,350 um away. The electrical ECO
+       buffers an input pad's core-side pin at the core's edge beside it; a trial on the
+       top-run-9 database cleared it with setup unchanged, and the rerun passed 19 of 19.
+
+Its partial sign-off (``--only timing,electrical,clocks,antenna,placement,routing,grid,macros``)
+passed every group on setup +0.155 ns and hold +0.064 ns, and flat clock skew read 0.681 ns:
+the top's late tail was gone (latest register 2.622 ns, from 2.880 ns), but the elements' feeds,
+which the tree stage had hung one trunk buffer earlier where its estimate put them 0.13 to
+0.23 ns late, brought the elements' registers 0.1 to 0.3 ns before the top's median once
+routed (earliest 1.942 ns in element 2). The feeds went back to the tap.
+
+The whole sign-off of top-run-9 (top-signoff-7, ``make signoff-top`` without ``--record``)
+passed 30 groups, DRC and LVS included, and failed only ``record``, since its wire length
+(2.262 m) differs from the row of top-signoff-6 in the run table::
+
+   FAIL  record       17 of 18 items passed
+         fail wire_length_um: 2.262e+06, recorded as 2.4147e+06 (within 4.83e+04)
+   SIGNOFF FAIL rodingite (not signed off): 30 passed; failed: record
+
+top-run-10 and top-signoff-8
+----------------------------
+
+top-run-10 is top-run-9's database up to the clock trunk (stage 5_1), built on by make from the
+tree stage on with the flow of commit ea87c78, in a copy of top-run-9's build folder. Its
+stages read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup, func slow
+     - Hold
+     - Note
+   * - global route, repaired
+     - +0.255 ns
+     - +0.205 ns slow
+     - estimated flat skew 0.390 ns
+   * - detailed route, extracted as sign-off does
+     - -0.948 ns, TNS -2.239 ns
+     - +0.524 ns slow
+     - 0 antenna violations
+   * - electrical ECO
+     - -0.948 ns
+     -
+     - 2 drivers over their limits sized up (``sg13g2_sdfrbpq_1`` and ``sg13g2_or2_1``); no
+       pad pin over its limit
+   * - first setup ECO, extracted
+     - +0.015 ns
+     -
+     - the second and third rounds passed through
+   * - hold ECO, shift slow
+     -
+     - -0.009 ns to +0.064 ns
+     -
+   * - hold ECO, func fast
+     -
+     - passed through
+     -
+
+Sign-off (top-signoff-8, ``make signoff-top SIGNOFF_FLAGS=--record``) read the flow's setup
+slack to the picosecond and signed the chip off::
+
+   PASS  drc          3 of 3 items passed
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS rodingite: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Its figures: setup +0.015 ns (func, slow), hold +0.120 ns (shift, slow) and +0.136 ns at the
+fast corner, clock skew 0.433 ns with the elements at their clock pins, insertion 2.602 ns,
+IR drop 0.76%, power 118.8 mW, cell area 342,548 um2. The project's checks on it
+(``make checks``) all pass: four-state reset 15 of 15, scan shift through the element's chain
+and the top's eight, flat timing 8 of 8 (setup +0.015 ns, hold +0.081 ns at the fast corner),
+flat clock insertion 2.700 ns and skew 0.583 ns over 5,300 registers, and the targets 11 of 11.
+The element's database is pe-signoff-5's: the element built from an empty folder with the flow
+that reads the platform's cell Liberty from synthesis on, whose netlist, LEF, Liberty and DEF
+came out byte for byte as pe-signoff-4's, SIGNOFF PASS with the same figures.
+
+The setup margin is thin (+0.015 ns, the arbiter's ``host_pending`` register into line buffer 3's
+``A_ADDR``, with two hold delay cells on it), and the flat skew is
+0.017 ns inside its limit.

@@ -12,15 +12,14 @@ describes the design, and the Rodingite-IPU interface description its pins and r
 
 ## Status
 
-Release 1.0. The design has two levels: `pe`, the processing element, hardened once and
-placed five times, and `rodingite`, the chip with its pad ring, seal ring and fill. The
-element is signed off (SIGNOFF PASS, pe-signoff-4). The chip's whole sign-off,
-top-signoff-6, passes every check but one: a single crossbar gate drives 314 fF against its
-300 fF limit (electrical). Setup, hold, clocks, DRC, LVS, antennas and IR drop pass. Of the
-project's own checks, scan shift, four-state reset and the targets pass, while flat timing
-across both levels misses setup by 0.051 ns on 4 endpoints and flat clock skew comes to
-0.716 ns against 0.6 ns. These three misses are listed in `signoff/pending`, so the chip is
-**not signed off**. The release notes (`doc/release_notes.rst`) give every open item.
+Release 1.1. The design has two levels: `pe`, the processing element, hardened once and
+placed five times, and `rodingite`, the chip with its pad ring, seal ring and fill. Both are
+signed off: SIGNOFF PASS for the element (pe-signoff-5) and for the chip (top-signoff-8), with
+the open-item list `signoff/pending` empty. The project's own checks (`make checks`: scan
+shift, four-state reset, flat timing across both levels, flat clock insertion and skew, and
+the targets) all pass on them. The chip's setup slack is thin (+0.015 ns) and its flat clock
+skew is 0.583 ns against 0.6 ns. The release notes (`doc/release_notes.rst`) give what is
+left open.
 
 The RTL is that of commit 5a815fc, where **RTL freeze** was declared. A load-stage register
 tried after the freeze was reverted on review (see the design review). The areas measured on
@@ -28,30 +27,31 @@ the frozen RTL and the square die that 52% starting utilization gives are in
 `runs/rtl_freeze.rst` and the specification's Floorplan section.
 
 The figures below come from the runs named in the last column, recorded in `runs/`. The
-chip's come from top-run-8, built by make from the flow of commit 3fa8a77, and signed off
-as top-signoff-6. They were built incrementally in one build folder,
-not from an empty checkout.
+chip's come from top-run-10, built by make from the flow of commit ea87c78, and signed off as
+top-signoff-8. top-run-10 took the database of top-run-9, which make built from an empty build
+folder, up to its clock trunk and was built on from the clock tree; the element's come from
+pe-signoff-5, built from an empty folder.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at the slow corner, element | 8.333 ns | setup +0.085 ns, hold +0.042 ns, routed and extracted | pe-signoff-4 |
-| Core clock at the slow corner, chip | 8.333 ns | setup +0.040 ns; hold +0.167 ns at the fast corner, +0.276 ns in shift at the slow one | top-signoff-6 |
+| Core clock at the slow corner, element | 8.333 ns | setup +0.085 ns, hold +0.042 ns, routed and extracted | pe-signoff-5 |
+| Core clock at the slow corner, chip | 8.333 ns | setup +0.015 ns; hold +0.136 ns at the fast corner, +0.120 ns in shift at the slow one | top-signoff-8 |
 | Throughput | at most 4.0 core cycles per sample | 4.000 | bench run `workload` |
-| Cells, both levels | about 30,000 | 29,713 synthesized, each element counted | top-signoff-6 |
-| Starting utilization | 52% | 51.8% element, 51.7% chip | floorplans of pe-signoff-4 and top-run-8 |
-| Die | square, from 52% utilization | 2,780 um | top-run-8 |
-| Chip clock insertion and skew | 3.5 ns, 0.6 ns | 2.631 ns mean at the top's registers, skew 0.579 ns | top-signoff-6 |
-| Chip static IR drop | 2.0% share | 0.86% | top-signoff-6 |
-| Element clock insertion | 1.0 ns planned | 1.001 ns | pe-signoff-4 |
-| Element static IR drop | 1.0% share | 0.034% | pe-signoff-4 |
-| Element DRC, LVS, antennas | clean | clean | pe-signoff-4 |
-| Chip DRC, LVS, antennas | clean | clean | top-signoff-6 |
-| Chip slew, capacitance, fanout | Liberty's limits, fanout 8 | 1 pin at 314 fF against 300 fF (not met) | top-signoff-6 |
-| Power | | 118.8 mW on the bench workload (estimate: the AFE counts only its Liberty) | top-signoff-6 |
-| Flat timing across both levels | 8.333 ns, both modes, both corners | setup -0.051 ns on 4 endpoints in func at the slow corner (not met); hold, shift and the fast corner pass | top-signoff-6 with `make checks` |
-| Chip clock insertion and skew, flat | 3.5 ns, 0.6 ns | 2.880 ns, skew 0.716 ns over 5,300 registers (skew not met) | top-signoff-6 with `make checks` |
-| Scan | eight chains through every register | eight chains of 757, 757, 757, 757, 757, 758, 757 and 337, and the element's 696, shift through | top-signoff-6 with `make checks` |
-| Bench, coverage, mutants | pass, 90%, 85% and 70% | pass, 100% lines and 99.4% branches, 30 of 30 and 20 of 20 | top-signoff-6 |
+| Cells, both levels | about 30,000 | 29,713 synthesized, each element counted | top-signoff-8 |
+| Starting utilization | 52% | 51.8% element, 51.7% chip | floorplans of pe-signoff-5 and top-run-10 |
+| Die | square, from 52% utilization | 2,780 um | top-run-10 |
+| Chip clock insertion and skew | 3.5 ns, 0.6 ns | 2.602 ns mean at the top's registers, skew 0.433 ns with each element at its clock pin | top-signoff-8 |
+| Chip static IR drop | 2.0% share | 0.76% | top-signoff-8 |
+| Element clock insertion | 1.0 ns planned | 1.001 ns | pe-signoff-5 |
+| Element static IR drop | 1.0% share | 0.034% | pe-signoff-5 |
+| Element DRC, LVS, antennas | clean | clean | pe-signoff-5 |
+| Chip DRC, LVS, antennas | clean | clean | top-signoff-8 |
+| Chip slew, capacitance, fanout | Liberty's limits, fanout 8 | every pin within its limits | top-signoff-8 |
+| Power | | 118.8 mW on the bench workload (estimate: the AFE counts only its Liberty) | top-signoff-8 |
+| Flat timing across both levels | 8.333 ns, both modes, both corners | setup +0.015 ns in func at the slow corner, hold +0.081 ns at the fast corner; 8 of 8 items pass | top-signoff-8 and pe-signoff-5 with `make checks` |
+| Chip clock insertion and skew, flat | 3.5 ns, 0.6 ns | 2.700 ns, skew 0.583 ns over 5,300 registers | top-signoff-8 and pe-signoff-5 with `make checks` |
+| Scan | eight chains through every register | eight chains of 757, 757, 757, 757, 757, 758, 757 and 337, and the element's 696, shift through | top-signoff-8 with `make checks` |
+| Bench, coverage, mutants | pass, 90%, 85% and 70% | pass, 100% lines and 99.4% branches, 30 of 30 and 20 of 20 | top-signoff-8 |
 
 ## Building and testing
 
