@@ -216,30 +216,33 @@ $(TOP_BUILD)/6_2_detail_route.odb: $(TOP_STAMPS)/6_2_detail_route
 	$(call top_stage,6_2_detail_route,TOP_IN_ODB=$(TOP_BUILD)/6_1_route.odb TOP_OUT_ODB=$(TOP_BUILD)/6_2_detail_route.odb TOP_OUT_SPEF_PREFIX=$(TOP_WORK)/6_2_detail_route $(TOP_OPENROAD) flow/top/detail_route.tcl)
 
 # Timing ECO on the routed database, one mode at one corner a session, each on the extraction
-# of the stage before: drivers over their capacitance or slew limit sized up first, then the
-# core clock's early registers and elements delayed into the skew budget, then setup
-# in func at the slow corner three times, since the nets routed again come
+# of the stage before: drivers over or within 10% of their capacitance or slew limit sized up
+# or buffered first, then the core clock's early registers and elements delayed into the skew
+# budget, then setup in func at the slow corner three times, since the nets routed again come
 # out longer than the repair saw them (a trial on the top-run-4 database read +0.051 ns after
 # sizing and -0.253 ns once routed and extracted), then hold in shift at the slow corner, where
-# the scan inputs into the elements are closest, and in func at the fast corner
-# $(1) stage, $(2) input stage, $(3) mode, $(4) corner, $(5) setup or hold
+# the scan inputs into the elements are closest, and in func at the fast corner, and last the
+# drivers over their limits once more, with no margin, since every round routes nets again
+# $(1) stage, $(2) input stage, $(3) mode, $(4) corner, $(5) electrical, clock, setup or hold,
+# $(6) the electrical rounds' margin as a fraction of each limit
 define top_eco
-$(TOP_STAMPS)/$(1): $(TOP_BUILD)/$(2).odb $(TOP_SDC) flow/top/eco.tcl flow/top/routing.tcl flow/top/top.tcl \
-  $(TOP_LIBS_SLOW) $(TOP_LIBS_FAST) $(TOP_PE_CLOCK) FORCE
-	@$$(STAMP) --value "threads $(TOP_THREADS)"
+$(TOP_STAMPS)/$(1): $(TOP_BUILD)/$(2).odb $(TOP_SDC) flow/top/eco.tcl flow/top/supplies.tcl flow/top/routing.tcl \
+  flow/top/top.tcl $(TOP_LIBS_SLOW) $(TOP_LIBS_FAST) $(TOP_PE_CLOCK) FORCE
+	@$$(STAMP) --value "threads $(TOP_THREADS) margin $(6)"
 
 $(TOP_BUILD)/$(1).odb: $(TOP_STAMPS)/$(1)
-	$$(call top_stage,$(1),TOP_STAGE=$(1) TOP_MODE=$(3) TOP_CORNER=$(4) TOP_REPAIR=$(5) TOP_IN_ODB=$(TOP_BUILD)/$(2).odb TOP_IN_SPEF_PREFIX=$(TOP_WORK)/$(2) TOP_OUT_ODB=$$@ TOP_OUT_SPEF_PREFIX=$(TOP_WORK)/$(1) $(TOP_OPENROAD) flow/top/eco.tcl)
+	$$(call top_stage,$(1),TOP_STAGE=$(1) TOP_MODE=$(3) TOP_CORNER=$(4) TOP_REPAIR=$(5) TOP_ELECTRICAL_MARGIN=$(6) TOP_IN_ODB=$(TOP_BUILD)/$(2).odb TOP_IN_SPEF_PREFIX=$(TOP_WORK)/$(2) TOP_OUT_ODB=$$@ TOP_OUT_SPEF_PREFIX=$(TOP_WORK)/$(1) $(TOP_OPENROAD) flow/top/eco.tcl)
 endef
 
-$(eval $(call top_eco,6_2_0_eco_electrical,6_2_detail_route,func,slow,electrical))
-$(eval $(call top_eco,6_2_1_eco_clock,6_2_0_eco_electrical,func,slow,clock))
-$(eval $(call top_eco,6_2_2_eco_setup,6_2_1_eco_clock,func,slow,setup))
-$(eval $(call top_eco,6_2_3_eco_setup,6_2_2_eco_setup,func,slow,setup))
-$(eval $(call top_eco,6_2_4_eco_setup,6_2_3_eco_setup,func,slow,setup))
-$(eval $(call top_eco,6_2_5_eco_hold_shift,6_2_4_eco_setup,shift,slow,hold))
-$(eval $(call top_eco,6_2_6_eco_hold_func,6_2_5_eco_hold_shift,func,fast,hold))
-TOP_ECO_LAST := 6_2_6_eco_hold_func
+$(eval $(call top_eco,6_2_0_eco_electrical,6_2_detail_route,func,slow,electrical,0.1))
+$(eval $(call top_eco,6_2_1_eco_clock,6_2_0_eco_electrical,func,slow,clock,0))
+$(eval $(call top_eco,6_2_2_eco_setup,6_2_1_eco_clock,func,slow,setup,0))
+$(eval $(call top_eco,6_2_3_eco_setup,6_2_2_eco_setup,func,slow,setup,0))
+$(eval $(call top_eco,6_2_4_eco_setup,6_2_3_eco_setup,func,slow,setup,0))
+$(eval $(call top_eco,6_2_5_eco_hold_shift,6_2_4_eco_setup,shift,slow,hold,0))
+$(eval $(call top_eco,6_2_6_eco_hold_func,6_2_5_eco_hold_shift,func,fast,hold,0))
+$(eval $(call top_eco,6_2_7_eco_electrical,6_2_6_eco_hold_func,func,slow,electrical,0))
+TOP_ECO_LAST := 6_2_7_eco_electrical
 
 # Fill cells only near the logic, leaving the open rows to the chip's Activ fill
 $(TOP_STAMPS)/6_3_trim_fill: $(TOP_BUILD)/$(TOP_ECO_LAST).odb flow/top/trim_fill.py FORCE
