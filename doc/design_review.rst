@@ -77,9 +77,9 @@ First review
      - A scripted ``core_clk`` trunk of ``sg13g2_buf_16`` every 600 to 800 um on Metal4 and
        Metal5 at double width and spacing, through a channel the southwest element leaves
        clear. Planned 2.8 ns.
-     - ``make checks`` on the routed chip (top-signoff-9): flat insertion 2.628 ns from the
-       pad and skew 0.469 ns over all 5,300 registers, against 3.5 ns and 0.6 ns, after the
-       clock ECO on the extracted layout; the tree stage of top-run-13 estimated 0.655 ns
+     - ``make checks`` on the routed chip (top-run-18): flat insertion 2.583 ns from the
+       pad and skew 0.463 ns over all 5,300 registers, against 3.5 ns and 0.6 ns, after the
+       clock ECO on the extracted layout; the tree stage of top-run-18 estimated 0.655 ns
    * - R9
      - A loop back decoded from the instruction needs its address before the microcode read
        ends, which gives five cycles per sample.

@@ -7,7 +7,8 @@ once and placed five times, and the chip ``rodingite`` holds the elements, the l
 the pad ring, the seal ring and the fill. The analog front end (AFE, ``cis_afe``) is a black
 box of 400 x 300 um whose layout comes from its own design.
 
-The chip is not signed off. Its open items are listed at the end of this guide.
+Both levels are signed off in release 1.2 (pe-signoff-10 and top-signoff-12, on the chip
+database top-run-18). Its open items are listed at the end of this guide.
 
 
 Pinout
@@ -459,11 +460,10 @@ The views are made as follows:
 Open items
 ----------
 
-The chip is not signed off in this release: top-signoff-9 fails on one setup endpoint
-(-0.068 ns), clock slew on six register pins at the typical corner (152 ps against 150 ps), one
-pin at 301.9 fF against 300 fF, and one clock buffer whose supply pins are unconnected, each
-listed in ``signoff/pending``. The element (pe-signoff-6) is signed off, and the project's checks
-pass on both, with the flat ``core_clk`` skew at 0.469 ns.
+Both levels are signed off in this release: the element as pe-signoff-10 and the chip as
+top-signoff-12, on top-run-18, with setup +0.269 ns at the slow corner and hold +0.176 ns at the
+fast corner. The project's checks pass on both, with the flat ``core_clk`` skew at 0.463 ns and
+insertion at 2.583 ns. The release notes list what is left open.
 
 Every pad carries the platform's 70 um bond pad (``bondpad_70x70``, with its passivation
 opening) against its bond pin, in the band between the pad ring and the seal ring. The bonding

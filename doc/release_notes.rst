@@ -4,12 +4,13 @@ Rodingite-IPU release notes
 Release 1.2
 -----------
 
-Release 1.2 is the design at commit e79a181 with the project checks' bond pad reading of the
-commit after it. The chip database top-run-13 was built by ``make signoff`` from a fresh clone
-and an empty build folder at commit 6c0905c and taken up again by make from the electrical ECO
-stage at e79a181, the first stage whose script changed; the stages before it read the same
-files at both commits. A second build from its own empty folder (top-run-14) gave an identical
-final database and the same sign-off figures. The RTL is unchanged from release 1.0.
+Release 1.2 is the design at commit 2914703. The chip database top-run-18 was built by ``make
+signoff`` from a fresh clone with an empty build folder at that commit, and signed off with
+``--record`` as top-signoff-12; the element's database was built and signed off in the same run
+(pe-signoff-10). A second build from its own empty folder beside it (top-run-19) gave an
+identical final database and the same sign-off figures; the two chip GDS files differ only in
+the date records of their libraries and structures. ``make handoff`` and ``make bonding`` were
+run on top-run-18. The RTL is unchanged from release 1.0.
 
 .. list-table:: Sign-off state
    :header-rows: 1
@@ -19,18 +20,20 @@ final database and the same sign-off figures. The RTL is unchanged from release 
      - Verdict
      - Open
    * - ``pe``
-     - pe-signoff-6
+     - pe-signoff-10
      - SIGNOFF PASS
      - none
    * - ``rodingite``
-     - top-signoff-9
-     - SIGNOFF FAIL
-     - grid, ir, slack, clocks, electrical (``signoff/pending``)
+     - top-signoff-12
+     - SIGNOFF PASS
+     - none
 
-The chip is not signed off. DRC and LVS pass with a bond pad on every pad, and the project's
-checks pass: flat timing 8 of 8, flat ``core_clk`` skew 0.469 ns and insertion 2.628 ns over
-5,300 registers, scan shift through all nine chains, the four-state reset and the eleven
-targets.
+The chip's setup slack is +0.269 ns at the slow corner, its hold slack +0.176 ns at the fast
+corner and +0.358 ns in ``shift`` at the slow one; DRC and LVS pass with a bond pad on every
+pad, and antennas, electrical rules (clock slew 136.9 ps at the typical corner), IR drop
+(0.78%) and the clock checks pass. The project's checks pass too: flat timing 8 of 8, flat
+``core_clk`` skew 0.463 ns and insertion 2.583 ns over 5,300 registers, scan shift through all
+nine chains, the four-state reset and the eleven targets.
 
 Changes from release 1.1, each recorded in the chip timing closure runs:
 
@@ -41,7 +44,13 @@ Changes from release 1.1, each recorded in the chip timing closure runs:
   arrivals come from its own flow, and the tree centres the elements' register spans on the
   top's registers.
 - A clock ECO on the extracted layout delays every group of registers, element or the AFE
-  cluster lying more than 0.40 ns before the latest register, by buffers after its driver.
+  cluster lying more than 0.40 ns before the latest register, by buffers after its driver. Each
+  buffer is timed with its group's routed wire and kept to a clock slew of 0.20 ns at the slow
+  corner.
+- The setup rounds buffer the slow drivers of long routed wires, time every buffer they add
+  with its wire's extracted capacitance, and route pin swaps again. An electrical round with a
+  10% margin runs first and another runs after the hold rounds. A stage stops if it leaves a
+  supply pin on no net.
 - Every pad carries the platform's 70 um bond pad, placed once the chip is routed and joined to
   its bond pin's net; fill keeps clear of it, and the bonding diagram reads the bond pads'
   centres from the final database.
@@ -115,25 +124,16 @@ Open items
    * - Item
      - Figure
      - Reason
-   * - Setup
-     - -0.068 ns on element 3's ``lb_req_valid`` into line buffer 2's ``A_ADDR[6]``
-     - The clock ECO's 389 delay buffers move launch edges later, and the setup rounds after it
-       lose 0.2 to 0.3 ns once their changes are routed again. Before the AFE cluster joined the
-       clock ECO the same flow signed off setup at +0.035 ns.
-   * - Clock slew
-     - 152.1 ps against 150 ps at the typical corner on 6 register clock pins
-     - The clock ECO picks its buffers' sizes by delay alone; its weakest sizes drive eight
-       registers too slowly.
-   * - Capacitance
-     - 301.9 fF against 300 fF on one crossbar gate
-     - The electrical ECO runs before the clock and setup ECOs, which route the net again.
-   * - Grid and IR drop
-     - supply pins of ``clock_delay_5942`` on no net; IR drop not measured
-     - The AFE cluster's new buffer is marked dont-touch before ``global_connect``, which skips
-       such cells' supply pins.
-   * - Hand-off
-     - ``make handoff`` not run on this release
-     - The release build ended too late in the session for it.
+   * - Clock ECO reach
+     - 2,420 cells and 7,261 nets routed again after the clock ECO (top-run-18)
+     - Every net on a cell whose clock net changed is routed again, which is most of the
+       registers' data nets. The setup rounds then repair what that routing moved.
+   * - Clock estimates
+     - tree stage 0.655 ns, extracted 0.680 ns, with the earliest register 0.29 ns earlier once
+       routed; clock ECO estimate 0.497 ns, routed 0.523 ns (top-run-18)
+     - The tree stage does not hold the 0.6 ns budget by itself. The clock ECO on the extracted
+       layout does, and it times its buffers with lumped wire capacitance, without the wire's
+       resistance.
    * - AFE figures
      - pin positions, data valid 1.0 to 4.0 ns after ``sclk``, 4 mA from the core grid,
        3.3 V pads

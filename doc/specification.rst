@@ -530,7 +530,9 @@ register span (0.73 to 1.09 ns after its clock pin, from the element's own flow)
 the top's registers. Routing then scatters the registers by about 0.05 ns each about that
 estimate. Last, an ECO on the extracted layout delays every group of registers, or element,
 that lies more than 0.40 ns before the latest register, by buffers after the group's driver.
-That leaves 0.2 ns of the 0.6 ns limit for what the setup and hold rounds and the final
+Each buffer is sized with the group's routed wire and keeps its registers' clock slew at
+0.20 ns or less at the slow corner, which stands for about 125 ps at the typical corner, where
+the limit is 150 ps. That leaves 0.2 ns of the 0.6 ns limit for what the setup and hold rounds and the final
 extraction move.
 
 Budgets

@@ -320,6 +320,106 @@ area the standard-cell area in um2 with macros left out.
      - 0
      - 349,300
      - :doc:`top_closure`
+   * - top-run-15
+     - ``rodingite``
+     - trial of the reworked ECO stages (commit bf51583 without its driver lookup through the timer) on a copy of top-run-13's folder from the electrical ECO; 11 of 22 slow drivers buffered
+     - +0.087
+     - 0
+     - +0.176
+     - 0
+     - not run
+     - not read
+     - :doc:`top_closure`
+   * - top-signoff-10
+     - ``rodingite``
+     - sign-off of top-run-15's ECO database with ``--only timing,grid,ir``: the five groups pass (clock slew 137.1 ps, skew 0.386 ns, IR drop 0.54%)
+     - +0.087
+     - 0
+     - +0.176
+     - 0
+     - not run
+     - not read
+     - :doc:`top_closure`
+   * - top-run-16
+     - ``rodingite``
+     - from an empty folder at commit 7293a9a to detailed route, taken up at commit 2914703 from the electrical ECO (element pe-signoff-8, SIGNOFF PASS); 22 of 22 slow drivers buffered; stopped in its sign-off when the machine was replaced
+     - +0.269
+     - 0
+     - +0.176
+     - 0
+     - not run
+     - not read
+     - :doc:`top_closure`
+   * - top-run-17
+     - ``rodingite``
+     - from an empty folder at commit 2914703 (element pe-signoff-9, SIGNOFF PASS); clock ECO database identical to top-run-16's; stopped in the setup ECO when the machine was replaced
+     - 
+     - 
+     - 
+     - 0
+     - not run
+     - not read
+     - :doc:`top_closure`
+   * - pe-signoff-10
+     - ``pe``
+     - from an empty folder at commit 2914703 in top-run-18's build, full sign-off, SIGNOFF PASS (``record`` 17 of 17 against the rows before); run again with ``--record``, SIGNOFF PASS, to write its rows
+     - +0.085
+     - 0
+     - +0.042
+     - 0
+     - 0
+     - 106,960
+     - :doc:`top_closure`
+   * - top-run-18
+     - ``rodingite``
+     - from an empty folder at commit 2914703 by ``make signoff``; GDS with bond pads, seal ring and fill; ``make handoff`` and ``make bonding`` run on it
+     - +0.269
+     - 0
+     - +0.176
+     - 0
+     - 0
+     - 348,950
+     - :doc:`top_closure`
+   * - top-signoff-11
+     - ``rodingite``
+     - full sign-off of top-run-18 by ``make signoff``, SIGNOFF FAIL on ``record`` alone (figures of top-run-13 recorded); ``make checks`` passes (flat skew 0.463 ns)
+     - +0.269
+     - 0
+     - +0.176
+     - 0
+     - 0
+     - 348,950
+     - :doc:`top_closure`
+   * - top-signoff-12
+     - ``rodingite``
+     - full sign-off of top-run-18 with ``--record``, SIGNOFF PASS; the release's sign-off figures
+     - +0.269
+     - 0
+     - +0.176
+     - 0
+     - 0
+     - 348,950
+     - :doc:`top_closure`
+   * - pe-signoff-11
+     - ``pe``
+     - from an empty folder at commit 2914703 in top-run-19's build, full sign-off, SIGNOFF PASS
+     - +0.085
+     - 0
+     - +0.042
+     - 0
+     - 0
+     - 106,960
+     - :doc:`top_closure`
+   * - top-run-19
+     - ``rodingite``
+     - top-run-18 repeated beside it from its own empty folder; final database identical, the GDS differing only in date records, same sign-off figures (SIGNOFF FAIL on ``record`` alone before top-signoff-12 recorded them)
+     - +0.269
+     - 0
+     - +0.176
+     - 0
+     - 0
+     - 348,950
+     - :doc:`top_closure`
 
 The RTL freeze, and the areas measured on the frozen RTL that fix the die, are recorded in
 :doc:`rtl_freeze`.

@@ -583,3 +583,158 @@ read them. The causes of the five failed groups, each open in ``signoff/pending`
   driving eight registers give 152 ps edges at the typical corner.
 - electrical: a crossbar gate's net came out 1.9 fF over its limit after the later ECO rounds
   routed it again.
+
+ECO rework: setup held once routed, clock slew bounded, supplies checked
+-----------------------------------------------------------------------
+
+top-signoff-9's five failed groups were read down to the ECO stages on top-run-13's databases:
+
+- The setup rounds timed their own repair with stale figures. After ``insert_buffer`` the timer
+  kept the driver's extracted load and its delays: a buffer after a two-input NAND on a 0.29 pF
+  wire still read the NAND at 1.74 ns, where it drove the buffer's input alone. Pin swaps were
+  neither routed again nor timed again. Round three read +0.178 ns repaired and -0.068 ns
+  extracted, with no cell changed.
+- The nets that global routing's repair had buffered came out longer once routed, and some of
+  their drivers cannot be sized: a two-input NAND, which has no stronger size, drove 0.299 pF to
+  line buffer 2's address pin at a 1.59 ns slew, and element 3's ``lb_req_valid`` drove
+  0.245 pF at 1.55 ns, on the path left at -0.128 ns.
+- The clock ECO picked each delay buffer's size by delay alone, on its pins' load without the
+  group's routed wire. Six registers behind the weakest buffers read 152.1 ps of clock slew at
+  the typical corner. The same pin read 242.7 ps at the slow corner, a ratio of 1.60.
+- The electrical round ran first, and the clock and setup rounds routed one crossbar net
+  again, which then came out 1.9 fF over its limit.
+- The AFE cluster's new delay buffer was held before ``global_connect``, which passes over held
+  cells, so both of its supply pins stayed open.
+
+The ECO stages now:
+
+- time a buffer that the repair puts on an extracted net by estimating the short net from the
+  driver to the buffer, loading the buffer's output with the routed wire's extracted
+  capacitance, and invalidating the delays. Wire resistance is left out.
+- collect, before each setup round's repair, the drivers on paths within the margin that are
+  slow (0.35 ns or more) on 0.04 pF or more of routed wire, and buffer each right after itself:
+  ``sg13g2_buf_4`` under 0.08 pF, ``sg13g2_buf_8`` under 0.16 pF, and ``sg13g2_buf_16`` above.
+  The nets are found through the timer, since the database escapes bus brackets in names.
+- time each clock delay buffer with its group's wire, and skip a size whose registers' slew
+  exceeds 0.20 ns at the slow corner. At the 1.60 ratio that is 125 ps at the typical corner.
+- route again every net on the pins of a touched cell, so that pin swaps are routed.
+- run the electrical round with a 10% margin first, and again with none after the hold rounds.
+- join the supply pins before the AFE cluster is held again, and stop any stage that leaves a
+  supply pin on no net. The supply check is seen to fail on top-run-13's clock ECO database
+  (``clock_delay_5942``) and pass on the database before it.
+
+The first trial (top-run-15) ran on a copy of top-run-13's build folder from the electrical ECO.
+It found its drivers by name, which missed the nets with bus indices, and buffered 11 of 22.
+One setup round took setup from -0.412 ns to +0.087 ns extracted, and the second and third had
+nothing to repair. Hold then read +0.358 ns in ``shift`` at the slow corner and +0.176 ns in
+``func`` at the fast corner, and the last electrical round found nothing to repair. Sign-off of
+that database with ``--only timing,grid,ir`` (top-signoff-10) passed all five groups that
+top-signoff-9 had failed: setup +0.087 ns, hold +0.176 ns, clock slew 137.1 ps, skew 0.386 ns,
+IR drop 0.54%, and no pin over its limit. top-run-16 took a build from empty at commit 7293a9a,
+through detailed routing, up at commit 2914703, where the drivers are found through the timer.
+It buffered 22 of 22 and read setup +0.269 ns after the first round. The machine was replaced
+during its sign-off, and during top-run-17's setup rounds, so neither run was signed off.
+top-run-17 was a build from empty at 2914703, and its clock ECO database was byte for byte
+top-run-16's.
+
+Release 1.2 runs: top-run-18 and top-run-19
+-------------------------------------------
+
+top-run-18 and top-run-19 are two builds from fresh clones at commit 2914703, each with an
+empty build folder, run side by side by ``make signoff``. The element was built on four
+threads and the chip on eight. Each element signed off (pe-signoff-10 and pe-signoff-11,
+SIGNOFF PASS: setup +0.085 ns, hold +0.042 ns, the figures of pe-signoff-6). The two chip
+databases are identical at every stage checked (detailed route, the last ECO and
+``6_final.odb``, checksum 91216563), and so are their sign-off figures. The chip GDS files
+differ in 328 records, all of them library and structure dates (``BGNLIB``, ``BGNSTR``), read
+by a record-by-record comparison outside the flow. Up to detailed routing, top-run-18 repeats
+top-run-13 figure for figure, since those stages are unchanged.
+
+The flow's ``clock:`` lines at each stage of top-run-18 (flat skew with each element's register
+span from its pin) and the flow's extracted setup slack:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Top registers
+     - Flat skew
+     - Setup, func slow
+   * - tree, estimated
+     - 2.155 to 2.631 ns
+     - 0.655 ns (2.155 to 2.811 ns)
+     -
+   * - global route, routed
+     - 1.955 to 2.486 ns
+     - 0.585 ns
+     -
+   * - global route, repaired
+     - 1.953 to 2.506 ns
+     - 0.597 ns
+     -
+   * - detailed route, extracted
+     - 1.865 to 2.545 ns
+     - 0.680 ns
+     - -0.560 ns
+   * - electrical ECO (seven cells)
+     - 1.865 to 2.543 ns
+     - 0.677 ns
+     - -0.438 ns
+   * - clock ECO, estimated
+     -
+     - 0.497 ns (364 buffers, 337 groups)
+     -
+   * - clock ECO, routed and extracted
+     - 2.083 to 2.524 ns
+     - 0.523 ns
+     - -0.579 ns
+   * - first setup round, extracted
+     - 2.122 to 2.527 ns
+     - 0.465 ns
+     - +0.269 ns
+
+The first setup round buffered 22 of 22 slow drivers (nine with ``sg13g2_buf_16`` on 0.21 to
+0.37 pF of wire, the rest with ``sg13g2_buf_4``) and changed 105 cells. It read +0.268 ns
+repaired and +0.269 ns extracted, so the round's own figure now tracks the routed one. The
+second and third rounds had nothing to repair. The ``shift`` hold round at the slow corner
+took hold from -0.077 to +0.358 ns with 12 cells, the ``func`` hold round at the fast corner
+read +0.176 ns and had nothing to do, and the last electrical round found no driver at or over
+its limit. The clock ECO left two element groups outside its budget (elements 2 and 3, whose
+spans sit at the late end), and it routed 2,420 cells and 7,261 nets again, since every net of
+a register whose clock net changed is routed again.
+
+The first sign-off of top-run-18 (top-signoff-11, ``make signoff``) passed every group but
+``record``, which compared its figures with top-run-13's (setup +0.269 against -0.068 ns, and
+1,540 excepted endpoints against 1,546; what changed the excepted endpoints was not read).
+``make signoff-top SIGNOFF_FLAGS=--record`` (top-signoff-12) wrote the figures and read::
+
+   SIGNOFF PASS rodingite: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Its worst paths, from sign-off's timing group::
+
+   setup/func/slow_1p08V_125C | 0.26925 ns, u_core.u_cfg.command_addr[15]_reg/Q to u_core.u_cfg.irq_status[4]_reg/D
+   hold/shift/slow_1p08V_125C | 0.35778 ns, host_data[12] to u_core.u_host_port.fifo_wr_data[12]_reg/D
+   hold/func/fast_1p32V_m40C  | 0.17607 ns, u_core.u_cfg.pe_cfg_addr[0]_reg/Q to u_core.gen_pe[2].u_pe/cfg_addr[0]
+
+Clock slew was 136.9 ps at the typical corner (``u_core.u_afe_if.channel[1]_reg/CLK``, none of
+2,157 pins over 150 ps), sign-off's clock skew 0.387 ns, no pin over its slew or capacitance
+limit, IR drop 0.78% (VSS) and 0.74% (VDD), power 122.4 mW, cell area 348,950 um2 and wire
+length 2.052 m. DRC, LVS and antennas passed with the 64 bond pads. The project's checks
+(``make checks``) passed: flat skew 0.463 ns over 5,300 registers, from the arbiter's
+``gen_elem[1].held_reg`` at 2.120 ns to element 2's ``u_ring_in.full[1]`` at 2.583 ns,
+insertion 2.583 ns, flat timing 8 of 8 (setup +0.269 ns, hold +0.081 ns at the fast corner),
+scan shift 9 of 9, four-state reset, and targets 11 of 11. ``make handoff`` wrote 27 views
+with their manifest, and ``make bonding`` wrote a bonding diagram identical to the committed
+one. The route and placement pictures (``rodingite_route.png``, ``rodingite_place.png``) are
+top-run-18's.
+
+What stays weak, from these runs:
+
+- The tree stage does not hold the budget alone: 0.655 ns estimated, 0.680 ns extracted, with
+  the earliest register 0.29 ns earlier once routed. The clock ECO on the extracted layout
+  holds it.
+- The clock ECO's estimate (0.497 ns) is 0.026 ns short of its routed figure (0.523 ns). It
+  times its buffers with the routed wire's capacitance lumped at the buffer, without the wire's
+  resistance, as do the setup rounds.
+- The clock ECO routes most of the registers' data nets again (7,261 nets), which is why
+  setup falls from -0.438 to -0.579 ns before the setup round repairs it.

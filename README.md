@@ -12,18 +12,15 @@ describes the design, and the Rodingite-IPU interface description its pins and r
 
 ## Status
 
-Release 1.2, **not signed off at the chip level**. The design has two levels: `pe`, the
-processing element, hardened once and placed five times, and `rodingite`, the chip with its pad
-ring, bond pads, seal ring and fill. The figures below come from top-run-13, built by `make
-signoff` from a fresh clone with an empty build folder at commit 6c0905c and taken up again by
-make from the electrical ECO stage at commit e79a181, the first stage whose script changed. A
-second build beside it (top-run-14) gave an identical final database and the same sign-off
-figures. The element (pe-signoff-6) is SIGNOFF PASS. The chip (top-signoff-9) is SIGNOFF FAIL
-on five groups, each listed with its figure and cause in `signoff/pending`: one setup endpoint
-at -0.068 ns, clock slew 152 ps against 150 ps at the typical corner on six pins, one pin at
-301.9 fF against 300 fF, and the supply pins of one clock ECO buffer left unconnected (grid, and
-so IR drop). The project's own checks (`make checks`) all pass on it, with the flat clock skew
-at 0.469 ns. DRC and LVS pass with a bond pad on every pad. The release notes
+Release 1.2, **signed off at both levels**. The design has two levels: `pe`, the processing
+element, hardened once and placed five times, and `rodingite`, the chip with its pad ring,
+bond pads, seal ring and fill. The figures below come from top-run-18, built by `make signoff`
+from a fresh clone with an empty build folder at commit 2914703, and signed off by sign-off
+with `--record` (top-signoff-12). The element (pe-signoff-10) and the chip are SIGNOFF PASS,
+and the project's own checks (`make checks`) all pass on it, with the flat clock skew at
+0.463 ns. DRC and LVS pass with a bond pad on every pad. A second build from its own empty
+folder beside it (top-run-19) gave an identical final database and the same sign-off figures.
+`make handoff` and `make bonding` were run on top-run-18. The release notes
 (`doc/release_notes.rst`) give what is left open.
 
 The RTL is that of commit 5a815fc, where **RTL freeze** was declared. The areas measured on the
@@ -32,24 +29,24 @@ and the specification's Floorplan section.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at the slow corner, element | 8.333 ns | setup +0.085 ns, hold +0.042 ns, routed and extracted | pe-signoff-6 |
-| Core clock at the slow corner, chip | 8.333 ns | **setup -0.068 ns** on 1 endpoint; hold +0.154 ns at the fast corner, +0.097 ns in shift at the slow one | top-signoff-9 |
+| Core clock at the slow corner, element | 8.333 ns | setup +0.085 ns, hold +0.042 ns, routed and extracted | pe-signoff-10 |
+| Core clock at the slow corner, chip | 8.333 ns | setup +0.269 ns; hold +0.176 ns at the fast corner, +0.358 ns in shift at the slow one | top-signoff-12 |
 | Throughput | at most 4.0 core cycles per sample | 4.000 | bench run `workload` |
-| Cells, both levels | about 30,000 | 30,751 synthesized (top 7,616 and five elements of 4,627, sign-off's count) | top-signoff-9 and pe-signoff-6 |
-| Starting utilization | 52% | 51.8% element, 51.7% chip | floorplans of pe-signoff-6 and top-run-13 |
-| Die | square, from 52% utilization | 2,780 um | top-run-13 |
-| Chip static IR drop | 2.0% share | not measured (one buffer's supply open); 0.76% in top-signoff-8 | top-signoff-9 |
-| Element clock insertion | 1.0 ns planned | registers 0.732 to 1.090 ns after the clock pin | pe-signoff-6 |
-| Element static IR drop | 1.0% share | 0.034% | pe-signoff-6 |
-| Element DRC, LVS, antennas | clean | clean | pe-signoff-6 |
-| Chip DRC, LVS, antennas | clean, bond pads included | clean, 64 bond pads | top-signoff-9 |
-| Chip slew, capacitance, fanout | Liberty's limits, fanout 8 | **1 pin at 301.9 fF** (300 fF); clock slew **152 ps** (150 ps) on 6 pins at the typical corner | top-signoff-9 |
-| Power | | 122.9 mW on the bench workload (estimate: the AFE counts only its Liberty) | top-signoff-9 |
-| Flat timing across both levels | 8.333 ns, both modes, both corners | setup +0.027 ns in func at the slow corner, hold +0.081 ns at the fast corner; 8 of 8 items pass | top-signoff-9 and pe-signoff-6 with `make checks` |
-| Chip clock insertion and skew, flat | 3.5 ns, 0.6 ns | 2.628 ns, skew 0.469 ns over 5,300 registers | top-signoff-9 and pe-signoff-6 with `make checks` |
-| Scan | eight chains through every register | eight chains and the element's 696, shift through | top-signoff-9 with `make checks` |
-| Bench, coverage, mutants | pass, 90%, 85% and 70% | pass at both levels | top-signoff-9 and pe-signoff-6 |
-| Repeatability | two builds from empty folders agree | identical final databases and sign-off figures | top-run-13 and top-run-14 |
+| Cells, both levels | about 30,000 | 30,751 synthesized (top 7,616 and five elements of 4,627, sign-off's count) | top-signoff-12 and pe-signoff-10 |
+| Starting utilization | 52% | 51.8% element, 51.7% chip | floorplans of top-run-18 |
+| Die | square, from 52% utilization | 2,780 um | top-run-18 |
+| Chip static IR drop | 2.0% share | 0.78% (VSS), 0.74% (VDD) | top-signoff-12 |
+| Element clock insertion | 1.0 ns planned | registers 0.732 to 1.090 ns after the clock pin | pe-signoff-10 |
+| Element static IR drop | 1.0% share | 0.034% | pe-signoff-10 |
+| Element DRC, LVS, antennas | clean | clean | pe-signoff-10 |
+| Chip DRC, LVS, antennas | clean, bond pads included | clean, 64 bond pads | top-signoff-12 |
+| Chip slew, capacitance, fanout | Liberty's limits, fanout 8 | no pin over; clock slew 136.9 ps (150 ps) at the typical corner | top-signoff-12 |
+| Power | | 122.4 mW on the bench workload (estimate: the AFE counts only its Liberty) | top-signoff-12 |
+| Flat timing across both levels | 8.333 ns, both modes, both corners | setup +0.269 ns in func at the slow corner, hold +0.081 ns at the fast corner; 8 of 8 items pass | top-run-18 and pe-signoff-10 with `make checks` |
+| Chip clock insertion and skew, flat | 3.5 ns, 0.6 ns | 2.583 ns, skew 0.463 ns over 5,300 registers | top-run-18 and pe-signoff-10 with `make checks` |
+| Scan | eight chains through every register | eight chains and the element's 696, shift through | top-run-18 with `make checks` |
+| Bench, coverage, mutants | pass, 90%, 85% and 70% | pass at both levels | top-signoff-12 and pe-signoff-10 |
+| Repeatability | two builds from empty folders agree | identical final databases and sign-off figures; the chip GDS differs only in its 328 date records | top-run-18 and top-run-19 |
 
 ## Building and testing
 
@@ -71,7 +68,7 @@ rest. Results go to `build/`, which is best made a link to a folder outside the 
 The chip's stages run on eight threads (`TOP_THREADS`) and the element's on four
 (`THREADS`), each pinned, because a stage repeats exactly only at a fixed thread count.
 
-After `make signoff`, `make handoff` (not run for release 1.2) writes every level's GDS, LEF, Liberty and SPEF at three
+After `make signoff`, `make handoff` writes every level's GDS, LEF, Liberty and SPEF at three
 corners, netlist and SDC of each mode into `build/handoff` with a manifest, and `make bonding`
 writes the bonding diagram (`doc/bonding.rst`) from the final chip database. The integration
 guide is `doc/integration.rst`.
