@@ -420,6 +420,16 @@ area the standard-cell area in um2 with macros left out.
      - 0
      - 348,950
      - :doc:`top_closure`
+   * - top-signoff-13
+     - ``rodingite``
+     - full sign-off of top-run-19 against top-signoff-12's recorded figures, SIGNOFF PASS, ``record`` 18 of 18
+     - +0.269
+     - 0
+     - +0.176
+     - 0
+     - 0
+     - 348,950
+     - :doc:`top_closure`
 
 The RTL freeze, and the areas measured on the frozen RTL that fix the die, are recorded in
 :doc:`rtl_freeze`.

@@ -710,6 +710,12 @@ The first sign-off of top-run-18 (top-signoff-11, ``make signoff``) passed every
 
    SIGNOFF PASS rodingite: 30 passed; not applicable: frozen, rebuilt, faults, record
 
+The element's rows were written the same way from pe-signoff-10's build and came out
+unchanged. Sign-off of top-run-19 against those recorded figures (top-signoff-13) read::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS rodingite: 31 passed; not applicable: frozen, rebuilt, faults
+
 Its worst paths, from sign-off's timing group::
 
    setup/func/slow_1p08V_125C | 0.26925 ns, u_core.u_cfg.command_addr[15]_reg/Q to u_core.u_cfg.irq_status[4]_reg/D

@@ -46,7 +46,7 @@ and the specification's Floorplan section.
 | Chip clock insertion and skew, flat | 3.5 ns, 0.6 ns | 2.583 ns, skew 0.463 ns over 5,300 registers | top-run-18 and pe-signoff-10 with `make checks` |
 | Scan | eight chains through every register | eight chains and the element's 696, shift through | top-run-18 with `make checks` |
 | Bench, coverage, mutants | pass, 90%, 85% and 70% | pass at both levels | top-signoff-12 and pe-signoff-10 |
-| Repeatability | two builds from empty folders agree | identical final databases and sign-off figures; the chip GDS differs only in its 328 date records | top-run-18 and top-run-19 |
+| Repeatability | two builds from empty folders agree | identical final databases and sign-off figures; the chip GDS differs only in its 328 date records; top-run-19 signs off against top-run-18's recorded figures | top-run-18 and top-run-19, top-signoff-13 |
 
 ## Building and testing
 
