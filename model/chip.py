@@ -133,6 +133,7 @@ class Chip:
         self.bank_data = [[[0] * 4 for _ in range(512)] for _ in range(4)]
         self.afe_lines = 0
         self.afe_budget = None
+        self.lock_budget = None
         self.samples = []
         self.reads = []
         self.instructions = 0
@@ -328,6 +329,10 @@ class Chip:
                 if ra == rd:
                     raise ModelError(f"element {element.index} pc {pc}: LD with rd == ra and step")
                 element.write(ra, next_sample_address(address & 0x1FFF))
+            # Responses return in order, so a lockstep load may name the destination of one
+            # still outstanding.
+            if lockstep:
+                element.load_until[rd] = 0
             element.write(rd, sample, delay=8 if lockstep else 1)
             if lockstep:
                 element.load_until[rd] = element.count + 8
@@ -384,6 +389,8 @@ class Chip:
         leader = self.elements[0]
         if leader.halted:
             return None
+        if self.lock_budget is not None and self.lock_count >= self.lock_budget:
+            return None
         fields = decode(leader.ucode[leader.pc])
         op = fields["op"]
         if op == 0x1A and self.bank_state[fields["imm"] & 3] != READY:
@@ -395,9 +402,10 @@ class Chip:
         if op == 0x12:
             lock_address = leader.read(fields["ra"])
         pc = leader.pc
+        # An element that was not started ignores the broadcast.
         for element in self.elements:
             if element.halted and element is not leader:
-                raise ModelError("lockstep with an element that was not started")
+                continue
             element.pc = pc
             self.execute(element, fields, lockstep=True, branch_from=condition,
                          lock_address=lock_address, leader=element is leader)

@@ -9,7 +9,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from isa import OPCODES, AsmError, assemble, disassemble, encode  # noqa: E402
 from chip import (Chip, RuleError, FREE, HOST_FILL, READY, CTRL, STATUS, IRQ_STATUS,  # noqa: E402
-                  PE_STATUS, PE_START, LB_COMMIT, FMT_SHIFT, MODE_REFUSED, UCODE_REFUSED,
+                  PE_STATUS, PE_START, PE_HALT, LB_COMMIT, FMT_SHIFT, MODE_REFUSED, UCODE_REFUSED,
                   HOST_ERROR, DISCARD_COUNT, SOFT_CUT,
                   afe_sample, format_sample, next_sample_address, sample_address)
 
@@ -228,6 +228,23 @@ class Ring(unittest.TestCase):
         chip.cfg_write(PE_START, 0xF)
         with self.assertRaises(RuleError):
             chip.settle()
+
+    def test_lockstep_leader_alone_under_a_budget(self):
+        chip = Chip(num_pe=4)
+        chip.cfg_write(CTRL, 2)
+        chip.cfg_write(0x8100, 0)
+        chip.cfg_write(0x8102, 0)
+        load(chip, 0, "LOOP r0, 2\nLD r1, r2, 0\nLD r1, r2, 0")
+        chip.lock_budget = 500
+        chip.cfg_write(PE_START, 1)
+        chip.settle()
+        self.assertEqual(chip.lock_count, 500)
+        self.assertFalse(chip.elements[0].halted)
+        self.assertEqual([e.count for e in chip.elements[1:]], [0, 0, 0])
+        chip.cfg_write(PE_HALT, 1)
+        chip.lock_budget = None
+        chip.settle()
+        self.assertEqual(chip.lock_count, 500)
 
     def test_mode_refused_while_running(self):
         chip = Chip(num_pe=4)

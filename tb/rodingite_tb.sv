@@ -36,6 +36,8 @@ module rodingite_tb;
   localparam int OP_FIGURE_LIMIT = 'h17;
   localparam int OP_RATE_WINDOW = 'h18;
   localparam int OP_RATE_CHECK = 'h19;
+  localparam int OP_READY_BOUND = 'h1A;
+  localparam int OP_DEADLINE = 'h1B;
   localparam int OP_END = 'hFF;
 
   // pins
@@ -185,6 +187,57 @@ module rodingite_tb;
     if (checks_on && reset_host_edges >= 2 && !rst_n && host_ready)
       fail("host_ready high while rst_n is low");
   end
+
+  // host_ready low time, counted from the first rise after rst_n
+  int ready_bound = 0;
+  int ready_low_cycles = 0;
+  int ready_longest = 0;
+  bit ready_seen_high = 1'b0;
+  always @(posedge core_clk) begin
+    if (!rst_n) begin
+      ready_seen_high <= 1'b0;
+      ready_low_cycles <= 0;
+    end
+    else if (host_ready === 1'b1) begin
+      ready_seen_high <= 1'b1;
+      ready_low_cycles <= 0;
+    end
+    else if (ready_bound > 0 && ready_seen_high && checks_on) begin
+      ready_low_cycles <= ready_low_cycles + 1;
+      if (ready_low_cycles + 1 > ready_longest)
+        ready_longest <= ready_low_cycles + 1;
+      if (ready_low_cycles == ready_bound)
+        fail($sformatf("host_ready low for more than %0d core cycles", ready_bound));
+    end
+  end
+
+  task automatic set_ready_bound(input int cycles);
+    if (ready_bound > 0)
+      $display("[%0t] host_ready was low for at most %0d core cycles, bound %0d", $time,
+               ready_longest, ready_bound);
+    ready_bound = cycles;
+    ready_longest = 0;
+    ready_low_cycles = 0;
+  endtask
+
+  // A wait that misses its deadline ends the run, because nothing after it can be judged.
+  longint deadline_cycle = -1;
+  longint deadline_start = 0;
+  always @(posedge core_clk) begin
+    if (deadline_cycle >= 0 && cycle > deadline_cycle) begin
+      fail($sformatf("deadline of %0d core cycles missed, at sample %0d of %0d and readback %0d of %0d",
+                     deadline_cycle - deadline_start, sample_pointer, sample_count, read_pointer,
+                     read_count));
+      finish_run();
+    end
+  end
+
+  task automatic meet_deadline();
+    if (deadline_cycle >= 0)
+      $display("[%0t] wait ended %0d core cycles after its deadline was set, %0d allowed", $time,
+               cycle - deadline_start, deadline_cycle - deadline_start);
+    deadline_cycle = -1;
+  endtask
 
   task automatic reset_pulse(input int cycles);
     fork
@@ -617,8 +670,14 @@ module rodingite_tb;
         end
         OP_IDLE: repeat (argument) @(posedge host_clk);
         OP_WAIT_CORE: wait_cycles(argument);
-        OP_WAIT_READS: while (read_pointer < argument) @(posedge core_clk);
-        OP_WAIT_SAMPLES: while (sample_pointer < argument) @(posedge core_clk);
+        OP_WAIT_READS: begin
+          while (read_pointer < argument) @(posedge core_clk);
+          meet_deadline();
+        end
+        OP_WAIT_SAMPLES: begin
+          while (sample_pointer < argument) @(posedge core_clk);
+          meet_deadline();
+        end
         OP_WAIT_IRQ: while (irq !== argument[0]) @(posedge core_clk);
         OP_EXPECT_IRQ: begin
           wait_cycles(8);
@@ -670,6 +729,11 @@ module rodingite_tb;
           led_wanted = argument;
           for (int k = 0; k < 3; k++)
             led_rises[k] = 0;
+        end
+        OP_READY_BOUND: set_ready_bound(argument);
+        OP_DEADLINE: begin
+          deadline_start = cycle;
+          deadline_cycle = cycle + argument;
         end
         OP_END: return;
         default: fail($sformatf("bad command 0x%08x at %0d", commands[index + 1], index));
@@ -762,6 +826,8 @@ module rodingite_tb;
           fail($sformatf("LED %0d turned on %0d times with enable %0d", k, led_rises[k],
                          led_wanted[k]));
     end
+    if (ready_bound > 0)
+      set_ready_bound(0);
     if (out_shortest < 1.0e8)
       $display("shortest out_clk pulse %0.3f ns, sensor_clk pulse %0.3f ns", out_shortest,
                sensor_shortest);

@@ -23,6 +23,7 @@ HOST, IDLE, WAIT_CORE, WAIT_READS, WAIT_SAMPLES, WAIT_IRQ, OUT_READY, RESET = ra
 WAIT_STARTS, SKIP, FIGURE_START, FIGURE_END, TEXT, WAIT_QUIET, WATCHDOG = range(8, 15)
 LINE_GAP, EXPECT_IRQ, LEDS, EXPECT_LEDS, LINE_PERIOD_CHECK, IMAGE_BAR = 15, 16, 17, 18, 19, 20
 TEST_MODE, SCAN_FLUSH, FIGURE_LIMIT, RATE_WINDOW, RATE_CHECK = 21, 22, 23, 24, 25
+READY_BOUND, DEADLINE = 26, 27
 END = 0xFF
 
 MARKER = 0x100
@@ -169,6 +170,12 @@ class Case:
         self.command(RATE_WINDOW, count << 16 | first)
         self.wait_samples(first + count + 16)
         self.command(RATE_CHECK, round(100 * limit))
+
+    def ready_bound(self, cycles):
+        self.command(READY_BOUND, cycles)
+
+    def deadline(self, cycles):
+        self.command(DEADLINE, cycles)
 
     def line_gap(self, cycles):
         self.command(LINE_GAP, cycles)
@@ -444,6 +451,67 @@ def case_lockstep(case, rng):
     case.write(CTRL, 0)
     case.read(CTRL)
     case.read(PE_STATUS)
+    case.read(STATUS)
+    case.sync()
+    lockstep_starve(case, rng)
+
+
+# Longest host_ready low time while every strip write meets a lockstep load, and the time
+# that PE_HALT and six ID reads may take, both derived in the testbench guide
+READY_LOW_STRIP = 10
+HALT_READS_CYCLES = 250
+
+
+def starve_passes(case, address, samples):
+    """Element 0 alone loads from bank 0 in every cycle while the host writes bank 0."""
+    case.registers(0, {0: 0, 2: 0})
+    # The loop never ends, so the model runs a part of it. Nothing it does is seen.
+    case.chip.lock_budget = case.chip.lock_count + 1000
+    case.start(1)
+    case.wait_core(100)
+    case.ready_bound(READY_LOW_STRIP)
+    address = case.strip(address, samples)
+    case.deadline(HALT_READS_CYCLES)
+    case.write(PE_HALT, 1)
+    for _ in range(6):
+        case.read(ID)
+    case.wait_reads()
+    case.chip.lock_budget = None
+    case.ready_bound(0)
+    return address
+
+
+def lockstep_starve(case, rng):
+    case.say("lockstep loads in every cycle beside an eight-sample strip for their bank")
+    case.program(0, "LOOP r0, 2\nLD r1, r2, 0\nLD r3, r2, 0")
+    case.write(CTRL, 2)
+    case.read(CTRL)
+    address = starve_passes(case, sample_address(0, 0, 0),
+                            [rng.randrange(0, 4000) for _ in range(8)])
+    written = 8
+
+    # A load that a waiting host write displaces is never answered, so element 0 keeps loads
+    # outstanding until a soft reset.
+    case.say("again beside three whole segments, which fill the host FIFO")
+    case.write(CTRL, 3)
+    address = starve_passes(case, address, [rng.randrange(0, 4000) for _ in range(192)])
+    written += 192
+    case.write(CTRL, 3)
+    case.write(CTRL, 0)
+    case.read(CTRL)
+    case.read(PE_STATUS)
+
+    case.say("bank 0 read back through the ring")
+    case.strip(sample_address(0, 500, 0), [0])
+    case.write(LB_COMMIT, 1)
+    case.write(LB_USERS, 1)
+    case.write(FMT_SHIFT, 0)
+    case.program(0, dump_program(0, sample_address(0, 0, 0), written))
+    for element in range(1, case.num_pe):
+        case.program(element, "\n".join(forward(2 * written, int(element == case.num_pe - 1))
+                                         + ["HALT"]))
+    case.start(case.all_pe)
+    case.wait_samples()
     case.read(STATUS)
     case.sync()
 
