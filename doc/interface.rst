@@ -353,8 +353,10 @@ Where requests meet
      - The line waits for the bank. With ``LINE_MAXWAIT`` other than 0 it waits that long at
        most, then runs with every sample dropped and counted, and sets ``SAMPLE_DROP``.
    * - A lockstep load and a host write at one bank
-     - Only when a program reads a free or host-filled bank. The load is served and the write
-       waits a cycle.
+     - Only when a program reads a free or host-filled bank. In the write's first cycle the
+       load is served and the write waits. In the next cycle the write is done and the load is
+       never answered, so the elements report themselves neither halted nor drained until a
+       soft reset. The write waits at most one cycle.
    * - Microcode or register write to a running element
      - Refused. The element is unchanged and ``UCODE_REFUSED`` is set.
    * - ``CTRL.LOCK_MODE`` changed while an element runs or holds a word or a load

@@ -416,9 +416,11 @@ At each bank, a write wins over loads, and loads from different elements are ser
 round-robin, one a cycle. The AFE and the host never write one bank at once, because a bank
 is filled by one of them at a time. A lockstep load never meets a write, because lockstep reads
 ready banks and the host writes only a free or host-filled bank. Should a program break this,
-the lockstep load wins over a host write, which waits a cycle, and loses to an AFE write. A
-lockstep load lost that way is never answered, so every element keeps a load outstanding and
-reports itself not drained until a soft reset.
+the lockstep load loses to an AFE write. It wins over a host write in the write's first cycle
+and loses to it in the next, so a host write waits at most one cycle however often the program
+loads its bank. A lockstep load that loses its bank is never answered, so every element keeps a
+load outstanding and reports itself neither halted nor drained. The host port keeps taking
+packets, and a soft reset clears the elements.
 
 .. list-table:: Load stages
    :header-rows: 1

@@ -58,6 +58,7 @@ module lb_arbiter #(
   wire  [3:0]              host_served;
   logic                    released;
   logic                    host_pending;
+  logic                    host_waited;
   logic [12:0]             host_addr;
   logic [15:0]             host_data;
   wire  [1:0]              seg_bank;
@@ -111,8 +112,11 @@ module lb_arbiter #(
 
   // Arbitrate each bank
   // An AFE write goes first, then a lockstep load, then a host write, then element loads in turn.
+  // A host write that has waited a cycle goes ahead of a lockstep load, and that load is never
+  // answered. Without this a program that loads one bank in every cycle would hold the host port.
   for (genvar b = 0; b < 4; b++) begin : gen_bank
     wire                afe_here;
+    wire                lock_here;
     wire                lock_served;
     wire                host_here;
     wire  [NUM_PE-1:0]  candidate;
@@ -123,8 +127,9 @@ module lb_arbiter #(
     logic [2:0]         grant_elem;
 
     assign afe_here = afe_write & (afe_write_bank == 2'(b));
-    assign lock_served = lock_mode & req_valid[0] & (req_addr[0][12:11] == 2'(b)) & ~afe_here;
+    assign lock_here = lock_mode & req_valid[0] & (req_addr[0][12:11] == 2'(b));
     assign host_here = host_pending & (host_addr[12:11] == 2'(b));
+    assign lock_served = lock_here & ~afe_here & ~(host_here & host_waited);
     assign host_served[b] = host_here & ~afe_here & ~lock_served;
 
     for (genvar k = 0; k < NUM_PE; k++) begin : gen_candidate
@@ -204,6 +209,26 @@ module lb_arbiter #(
   end
 
   assign hw_ready = released & ~host_pending;
+
+  // Mark a buffered write that has waited
+  // A new write is taken only in a cycle without one pending, so a write that was pending in
+  // the cycle before is the same write.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      host_waited <= 1'b0;
+    end else begin
+      host_waited <= host_pending;
+    end
+  end
+
+  // Check the host write's longest wait
+  // It loses at most one cycle to a lockstep load or an AFE write and one more to an AFE write,
+  // which comes at most once in four cycles.
+  always @(posedge clk) begin
+    if (rst_n && host_pending && $past(host_pending) && $past(host_pending, 2)) begin
+      assert (host_served != '0);
+    end
+  end
 
   // Answer a segment start in the next cycle
   assign seg_bank = hw_addr[12:11];

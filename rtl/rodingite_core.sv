@@ -550,7 +550,9 @@ module rodingite_core #(
     end
   end
 
-  assign lock_load = lock_mode & lb_req_valid[0] & ~(afe_write & (afe_write_bank == load_bank[0]));
+  // A lockstep load that meets an AFE write, or a host write that has waited a cycle, loses its
+  // bank and is never answered.
+  assign lock_load = lock_mode & lb_req_valid[0] & ~bank_write[load_bank[0]];
 
   always @(posedge core_clk) begin
     if (units_released && $past(units_released, 4)) begin
