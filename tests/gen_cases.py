@@ -514,6 +514,62 @@ def lockstep_starve(case, rng):
     case.wait_samples()
     case.read(STATUS)
     case.sync()
+    lockstep_timing(case, rng)
+
+
+# Lengths of out_ready low and high while the hold program runs, in core cycles
+HOLD_PATTERN = [(130, 23), (95, 7), (160, 41), (60, 150), (210, 3), (110, 61), (75, 17),
+                (180, 90), (140, 1), (100, 33)]
+
+
+def lockstep_timing(case, rng):
+    n = case.num_pe
+    case.say("loop and branch corners in lockstep")
+    case.write(CTRL, 2)
+    case.read(CTRL)
+    run_corners(case, lockstep=True)
+
+    case.say("lockstep passes while out_ready moves lock_hold")
+    case.program(0, hold_program(n, 40))
+    case.start(case.all_pe)
+    for low, high in HOLD_PATTERN:
+        case.out_ready(0)
+        case.wait_core(low)
+        case.out_ready(1)
+        case.wait_core(high)
+    case.wait_samples()
+    case.read(PE_STATUS)
+    case.sync()
+
+    # A record waits for out_ready, and the host port behind it, so no read is left
+    # outstanding while out_ready is low.
+    case.say("bursts of three exit words against the lock_hold rise")
+    for delay in range(7):
+        case.out_ready(0)
+        case.program(0, burst_exit_program(delay, 8))
+        case.start(case.all_pe)
+        case.wait_core(600)
+        case.out_ready(1)
+        case.wait_samples()
+    case.say("branches, a JMP and a short loop at the lock_hold rise")
+    for gap in range(10):
+        case.out_ready(0)
+        case.program(0, hold_sweep_program(gap))
+        case.start(case.all_pe)
+        case.wait_core(400)
+        case.out_ready(1)
+        case.wait_samples()
+    case.say("an exit word every other cycle under out_ready low")
+    case.out_ready(0)
+    case.program(0, stream_exit_program(60))
+    case.start(case.all_pe)
+    case.wait_core(600)
+    case.out_ready(1)
+    case.wait_samples()
+    case.read(PE_STATUS)
+    case.write(CTRL, 0)
+    case.read(CTRL)
+    case.sync()
 
 
 def sequencer_program(exit_bit):
@@ -605,6 +661,170 @@ def lost_load_program(num_pe):
     text += ["NOP"] * 12
     text += lockstep_rounds(0, "a") + ["HALT"]
     return "\n".join(text)
+
+
+def corner_programs(lockstep):
+    """Loop and branch corners. Each program sends its counters as exit words, with a
+    RECV behind every SEND in lockstep so that every FIFO drains."""
+
+    def send(*registers):
+        text = []
+        for register in registers:
+            text.append(f"SEND r{register}, 1")
+            if lockstep:
+                text += ["NOP", "NOP", "NOP", "RECV r15"]
+        return text
+
+    entry = [
+        # Left at its end on the first pass, then entered at the end address from outside
+        "LDI r2, 4", "LDI r3, 0", "LDI r4, 1", "NOP",
+        "LOOP r2, a_end",
+        "a_top: ADDI r3, r3, 1", "NOP", "NOP",
+        "a_end: BNZ r4, a_out",
+        "JMP a_done",
+        "a_out: LDI r4, 0", "ADDI r3, r3, 16", "NOP", "NOP",
+        "JMP a_end",
+        "a_done: NOP",
+        # A loop without end, left by a taken branch at its end on the fifth pass
+        "LDI r2, 0", "LDI r5, 5", "LDI r6, 0", "NOP",
+        "LOOP r2, c_end",
+        "c_top: ADDI r5, r5, -1", "ADDI r6, r6, 3", "NOP", "NOP",
+        "c_end: BZ r5, c_out",
+        "ADDI r6, r6, 100",
+        "c_out: NOP",
+        # A taken branch just before the end skips it, and those passes are not counted
+        "LDI r2, 6", "LDI r7, 0", "LDI r8, 1", "LDI r9, 0",
+        "LOOP r2, h_end",
+        "h_top: ADDI r7, r7, 1", "NOP", "NOP",
+        "AND r10, r7, r8", "NOP", "NOP",
+        "BNZ r10, h_top",
+        "h_end: ADDI r9, r9, 1",
+        "NOP", "NOP",
+    ] + send(3, 6, 7, 9) + ["HALT"]
+
+    replace = [
+        # LOOP at the end address replaces the loop in its last cycle
+        "LDI r2, 3", "LDI r3, 2", "LDI r4, 0", "NOP",
+        "LOOP r2, e_end",
+        "e_top: ADDI r4, r4, 1", "NOP",
+        "e_end: LOOP r3, e2_end",
+        "ADDI r4, r4, 16",
+        "NOP",
+        "e2_end: NOP",
+        # LOOP inside a body starts the new loop at the next instruction
+        "LDI r5, 5", "LDI r6, 2", "LDI r7, 0", "NOP",
+        "LOOP r5, f_end",
+        "f_top: ADDI r7, r7, 1",
+        "LOOP r6, f_end",
+        "NOP", "NOP",
+        "f_end: ADDI r7, r7, 8",
+        # JMP at the end address counts the pass and leaves with the loop armed, and a
+        # branch back into the body runs the rest of the count
+        "LDI r2, 3", "LDI r8, 0", "LDI r9, 1", "NOP",
+        "LOOP r2, j_end",
+        "j_top: ADDI r8, r8, 1", "NOP", "NOP",
+        "j_end: JMP j_out",
+        "ADDI r8, r8, 100",
+        "j_out: ADDI r8, r8, 16",
+        "ADDI r9, r9, -1", "NOP", "NOP",
+        "BZ r9, j_top",
+        "NOP", "NOP",
+    ] + send(4, 7, 8) + ["HALT"]
+
+    # A two-instruction loop sends one word a pass. A one-instruction body breaks the
+    # rule of two, so only the code after it is judged.
+    short = ["LDI r2, 3", "LDI r3, 90", "LDI r4, 2", "LDI r5, 0",
+             "LOOP r2, s_end",
+             "SEND r3, 1",
+             "s_end: NOP"]
+    if lockstep:
+        short += ["NOP", "NOP", "RECV r15", "RECV r15", "RECV r15"]
+    short += ["LOOP r4, k_end",
+              "k_end: NOP",
+              "LDI r5, 77", "NOP", "NOP"] + send(5) + ["HALT"]
+    return ["\n".join(entry), "\n".join(replace), "\n".join(short)]
+
+
+def hold_program(num_pe, passes):
+    """Lockstep passes of five exit words with branches and a short loop, so that lock_hold
+    rises and falls all through them."""
+    text = [f"LDI r4, {passes}", "LDI r1, 0", "ID r12", "LDI r13, 1", "LDI r2, 2",
+            "LDI r14, 0", "NOP",
+            "pass: ADDI r1, r1, 1", "ADDI r4, r4, -1", "NOP", "NOP",
+            "ADD r5, r1, r12", "ADDI r6, r1, 64", "ADDI r7, r1, 128",
+            "AND r11, r1, r13",
+            "SEND r5, 1", "SEND r6, 1", "SEND r7, 1", "NOP",
+            "RECV r8", "RECV r9", "RECV r10",
+            "BNZ r11, odd",
+            "JMP join",
+            "odd: ADDI r14, r14, 1",
+            "join: LOOP r2, two_end",
+            "SEND r1, 1",
+            "two_end: NOP",
+            "NOP", "NOP",
+            "RECV r8", "RECV r9",
+            "BNZ r4, pass",
+            "NOP", "NOP"]
+    text += ["SEND r14, 1", "NOP", "NOP", "NOP", "RECV r8", "HALT"]
+    return "\n".join(text)
+
+
+def burst_exit_program(delay, bursts):
+    """Bursts of three exit words in consecutive cycles, the most the lockstep rules allow,
+    after delay NOPs that move the bursts against the lock_hold rise."""
+    text = ["LDI r1, %d" % (delay * 16), f"LDI r4, {bursts}", "NOP", "NOP"] + ["NOP"] * delay
+    text += ["burst: ADDI r1, r1, 1", "ADDI r4, r4, -1", "NOP", "NOP",
+             "ADDI r2, r1, 64", "ADDI r3, r1, 128", "NOP", "NOP",
+             "SEND r1, 1", "SEND r2, 1", "SEND r3, 1", "NOP",
+             "RECV r8", "RECV r9", "RECV r10",
+             "BNZ r4, burst", "HALT"]
+    return "\n".join(text)
+
+
+def hold_sweep_program(gap):
+    """The sixteenth exit word raises lock_hold. The gap moves a JMP, taken and untaken
+    branches and a two-instruction loop across the point where element 0 stops fetching."""
+    text = ["LDI r1, 20", "LDI r2, 2", "LDI r3, 1", "LDI r5, 0", "NOP"]
+    for _ in range(5):
+        text += ["SEND r1, 1", "SEND r1, 1", "SEND r1, 1", "NOP", "RECV r8", "RECV r8", "RECV r8"]
+    text += ["SEND r1, 1"] + ["NOP"] * gap
+    text += ["JMP z1",
+             "ADDI r5, r5, 100",
+             "z1: BNZ r3, z2",
+             "ADDI r5, r5, 100",
+             "z2: LOOP r2, z3",
+             "SEND r3, 1",
+             "z3: NOP",
+             "BZ r3, z4",
+             "ADDI r5, r5, 1",
+             "z4: NOP",
+             "RECV r8", "RECV r8", "RECV r8",
+             "SEND r5, 1", "NOP", "NOP", "NOP", "RECV r8", "HALT"]
+    return "\n".join(text)
+
+
+def stream_exit_program(count):
+    """One exit word every other cycle for as long as the lockstep rules allow it."""
+    text = ["LDI r1, 7", "LDI r2, 9", f"LDI r4, {count}", "NOP",
+            "SEND r2, 1", "SEND r2, 1", "NOP", "NOP",
+            "LOOP r4, stream_end",
+            "SEND r1, 1",
+            "stream_end: RECV r8",
+            "NOP", "NOP", "NOP", "RECV r8", "RECV r8", "HALT"]
+    return "\n".join(text)
+
+
+def run_corners(case, lockstep):
+    n = case.num_pe
+    for index, source in enumerate(corner_programs(lockstep)):
+        if lockstep:
+            case.program(0, source)
+            case.start(case.all_pe)
+        else:
+            case.program(n - 1, source)
+            case.start(1 << (n - 1))
+        case.wait_samples()
+    case.read(PE_STATUS)
 
 
 def spin_program():
@@ -733,6 +953,12 @@ def case_modes(case, rng):
     case.start(case.all_pe & ~0x7)
     case.wait_samples()
     case.read(PE_STATUS)
+    case.sync()
+    case.say("loop and branch corners in the last element")
+    case.write(PE_HALT, case.all_pe)
+    case.wait_core(50)
+    case.write(FMT_SHIFT, 0)
+    run_corners(case, lockstep=False)
     case.sync()
 
 
@@ -1607,7 +1833,7 @@ CASES = ["workload", "lockstep", "modes", "exits", "stall", "drop", "soft_reset"
 
 def build(name, num_pe, directory):
     rng = random.Random(name)
-    watchdogs = {"workload": 60, "lockstep": 40, "drop": 40, "resets": 60, "stall": 40, "alu": 90,
+    watchdogs = {"workload": 60, "lockstep": 60, "drop": 40, "resets": 60, "stall": 40, "alu": 90,
                  "banks": 60, "multiply": 60}
     case = Case(name, num_pe, watchdogs.get(name, 30))
     globals()["case_" + name](case, rng)
