@@ -38,6 +38,7 @@ module rodingite_tb;
   localparam int OP_RATE_CHECK = 'h19;
   localparam int OP_READY_BOUND = 'h1A;
   localparam int OP_DEADLINE = 'h1B;
+  localparam int OP_READ_BOUND = 'h1C;
   localparam int OP_END = 'hFF;
 
   // pins
@@ -162,9 +163,40 @@ module rodingite_tb;
     end
   end
 
+  // Follow the packets that the port takes, as its parser does, and time each read command
+  // from its address word.
+  int packet_left_host = 0;
+  bit read_address_next = 1'b0;
+  longint read_taken [$];
+
+  task automatic follow_host_word(input logic [15:0] word);
+    if (packet_left_host == 0) begin
+      read_address_next = word == 16'h2000;
+      if (word == 16'h1000)
+        packet_left_host = 3;
+      else if (word == 16'h2000)
+        packet_left_host = 1;
+      else if (word[15:7] == 9'h060)
+        packet_left_host = word[5:0] + 2;
+    end
+    else begin
+      packet_left_host--;
+      if (read_address_next)
+        read_taken.push_back(cycle);
+      read_address_next = 1'b0;
+    end
+  endtask
+
+  always @(negedge rst_n) begin
+    packet_left_host = 0;
+    read_address_next = 1'b0;
+    read_taken.delete();
+  end
+
   // host driver: words change after the rising edge that took the previous one
   always @(posedge host_clk) begin
     if (host_valid && host_ready) begin
+      follow_host_word(host_data);
       void'(host_queue.pop_front());
       host_words <= host_words + 1;
     end
@@ -264,6 +296,8 @@ module rodingite_tb;
   longint last_byte_cycle = 0;
   bit ready_low = 1'b0;
   int bytes_after_fall = 0;
+  int most_after_fall = 0;
+  int ready_falls = 0;
   int figure_limit = 0;
   bit filling = 1'b0;
   int fill_samples = 0;
@@ -337,6 +371,39 @@ module rodingite_tb;
     pass_markers();
   endtask
 
+  // A record is timed from its read command, or from the end of the record before it when
+  // that is later, because the configuration unit sends one record at a time.
+  int read_bound = 0;
+  longint read_longest = 0;
+  longint last_record_cycle = 0;
+
+  task automatic time_record();
+    longint start;
+    if (read_taken.size() == 0) begin
+      fail("a readback record without a read command");
+      return;
+    end
+    start = read_taken.pop_front();
+    if (last_record_cycle > start)
+      start = last_record_cycle;
+    if (read_bound > 0) begin
+      if (cycle - start > read_longest)
+        read_longest = cycle - start;
+      if (cycle - start > read_bound)
+        fail($sformatf("readback record ended %0d core cycles after its read, at most %0d allowed",
+                       cycle - start, read_bound));
+    end
+    last_record_cycle = cycle;
+  endtask
+
+  task automatic set_read_bound(input int cycles);
+    if (read_bound > 0)
+      $display("[%0t] readback records took at most %0d core cycles, bound %0d", $time,
+               read_longest, read_bound);
+    read_bound = cycles;
+    read_longest = 0;
+  endtask
+
   task automatic check_record();
     logic [15:0] address;
     logic [31:0] data;
@@ -345,6 +412,7 @@ module rodingite_tb;
     int base;
     address = {record_bytes[1], record_bytes[0]};
     data = {record_bytes[5], record_bytes[4], record_bytes[3], record_bytes[2]};
+    time_record();
     if (probing) begin
       probe_data = data;
       probing = 1'b0;
@@ -376,6 +444,8 @@ module rodingite_tb;
       bytes_seen++;
       if (ready_low) begin
         bytes_after_fall++;
+        if (bytes_after_fall > most_after_fall)
+          most_after_fall = bytes_after_fall;
         if (bytes_after_fall == 5)
           fail("more than four bytes sent after out_ready fell");
       end
@@ -685,6 +755,8 @@ module rodingite_tb;
             fail($sformatf("irq is %b, expected %0d", irq, argument[0]));
         end
         OP_OUT_READY: begin
+          if (out_ready && !argument[0])
+            ready_falls++;
           out_ready = argument[0];
           ready_low = !argument[0];
           bytes_after_fall = 0;
@@ -731,6 +803,7 @@ module rodingite_tb;
             led_rises[k] = 0;
         end
         OP_READY_BOUND: set_ready_bound(argument);
+        OP_READ_BOUND: set_read_bound(argument);
         OP_DEADLINE: begin
           deadline_start = cycle;
           deadline_cycle = cycle + argument;
@@ -826,8 +899,13 @@ module rodingite_tb;
           fail($sformatf("LED %0d turned on %0d times with enable %0d", k, led_rises[k],
                          led_wanted[k]));
     end
+    if (ready_falls > 0)
+      $display("%0d falls of out_ready, at most %0d bytes after one", ready_falls,
+               most_after_fall);
     if (ready_bound > 0)
       set_ready_bound(0);
+    if (read_bound > 0)
+      set_read_bound(0);
     if (out_shortest < 1.0e8)
       $display("shortest out_clk pulse %0.3f ns, sensor_clk pulse %0.3f ns", out_shortest,
                sensor_shortest);

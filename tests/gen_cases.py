@@ -23,7 +23,7 @@ HOST, IDLE, WAIT_CORE, WAIT_READS, WAIT_SAMPLES, WAIT_IRQ, OUT_READY, RESET = ra
 WAIT_STARTS, SKIP, FIGURE_START, FIGURE_END, TEXT, WAIT_QUIET, WATCHDOG = range(8, 15)
 LINE_GAP, EXPECT_IRQ, LEDS, EXPECT_LEDS, LINE_PERIOD_CHECK, IMAGE_BAR = 15, 16, 17, 18, 19, 20
 TEST_MODE, SCAN_FLUSH, FIGURE_LIMIT, RATE_WINDOW, RATE_CHECK = 21, 22, 23, 24, 25
-READY_BOUND, DEADLINE = 26, 27
+READY_BOUND, DEADLINE, READ_BOUND = 26, 27, 28
 END = 0xFF
 
 MARKER = 0x100
@@ -173,6 +173,9 @@ class Case:
 
     def ready_bound(self, cycles):
         self.command(READY_BOUND, cycles)
+
+    def read_bound(self, cycles):
+        self.command(READ_BOUND, cycles)
 
     def deadline(self, cycles):
         self.command(DEADLINE, cycles)
@@ -326,6 +329,16 @@ def case_workload(case, rng):
         case.wait_core(1500)
     per_line = 3 * width
     case.figure(per_line + 256, per_line + 1280, limit=4.0)
+
+    # Reads 41 cycles apart land at every point of the 64-cycle packet period.
+    case.wait_samples(2 * per_line + 64)
+    case.say("readbacks at every phase of the image packets")
+    case.read_bound(READ_RECORD_CYCLES)
+    for _ in range(24):
+        case.read(LINE_WIDTH)
+        case.wait_core(41)
+    case.wait_reads()
+    case.read_bound(0)
     case.wait_samples()
     case.say("all lines out")
     case.read(IRQ_STATUS)
@@ -460,6 +473,8 @@ def case_lockstep(case, rng):
 # that PE_HALT and six ID reads may take, both derived in the testbench guide
 READY_LOW_STRIP = 10
 HALT_READS_CYCLES = 250
+# Longest time from a read command to the end of its record while image packets stream
+READ_RECORD_CYCLES = 60
 
 
 def starve_passes(case, address, samples):
@@ -1027,6 +1042,16 @@ def case_stall(case, rng):
         case.wait_core(150)
         case.out_ready(0)
         case.wait_core(40)
+        case.out_ready(1)
+
+    # Falls after a core edge and after a host edge, in both phases of out_clk
+    case.say("out_ready falls at every phase of out_clk")
+    for step in range(16):
+        case.wait_core(45 + step)
+        if step & 2:
+            case.idle(1)
+        case.out_ready(0)
+        case.wait_core(24)
         case.out_ready(1)
     case.wait_samples()
     case.say("every bank filled, then the scan waits")
