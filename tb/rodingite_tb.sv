@@ -39,6 +39,7 @@ module rodingite_tb;
   localparam int OP_READY_BOUND = 'h1A;
   localparam int OP_DEADLINE = 'h1B;
   localparam int OP_READ_BOUND = 'h1C;
+  localparam int OP_LINE_LATEST = 'h1D;
   localparam int OP_END = 'hFF;
 
   // pins
@@ -591,9 +592,18 @@ module rodingite_tb;
   int period_wanted = 0;
   longint shortest_gap = 0;
   int paced_gaps = 0;
+  int line_latest = 0;
+  longint line_widest = 0;
   always @(posedge sensor_start) begin
     if (checks_on) begin
       line_starts++;
+      if (line_latest > 0 && last_start_cycle >= 0) begin
+        if (cycle - last_start_cycle > line_widest)
+          line_widest = cycle - last_start_cycle;
+        if (cycle - last_start_cycle > line_latest)
+          fail($sformatf("line start %0d core cycles after the previous one, at most %0d allowed",
+                         cycle - last_start_cycle, line_latest));
+      end
       if (gap_armed && last_start_cycle >= 0 && cycle - last_start_cycle > longest_gap)
         longest_gap = cycle - last_start_cycle;
       if (period_wanted > 0 && last_start_cycle >= 0) begin
@@ -804,6 +814,13 @@ module rodingite_tb;
         end
         OP_READY_BOUND: set_ready_bound(argument);
         OP_READ_BOUND: set_read_bound(argument);
+        OP_LINE_LATEST: begin
+          if (line_latest > 0)
+            $display("[%0t] line starts at most %0d core cycles apart, bound %0d", $time,
+                     line_widest, line_latest);
+          line_latest = argument;
+          line_widest = 0;
+        end
         OP_DEADLINE: begin
           deadline_start = cycle;
           deadline_cycle = cycle + argument;
@@ -906,6 +923,8 @@ module rodingite_tb;
       set_ready_bound(0);
     if (read_bound > 0)
       set_read_bound(0);
+    if (line_latest > 0)
+      $display("line starts at most %0d core cycles apart, bound %0d", line_widest, line_latest);
     if (out_shortest < 1.0e8)
       $display("shortest out_clk pulse %0.3f ns, sensor_clk pulse %0.3f ns", out_shortest,
                sensor_shortest);

@@ -23,7 +23,7 @@ HOST, IDLE, WAIT_CORE, WAIT_READS, WAIT_SAMPLES, WAIT_IRQ, OUT_READY, RESET = ra
 WAIT_STARTS, SKIP, FIGURE_START, FIGURE_END, TEXT, WAIT_QUIET, WATCHDOG = range(8, 15)
 LINE_GAP, EXPECT_IRQ, LEDS, EXPECT_LEDS, LINE_PERIOD_CHECK, IMAGE_BAR = 15, 16, 17, 18, 19, 20
 TEST_MODE, SCAN_FLUSH, FIGURE_LIMIT, RATE_WINDOW, RATE_CHECK = 21, 22, 23, 24, 25
-READY_BOUND, DEADLINE, READ_BOUND = 26, 27, 28
+READY_BOUND, DEADLINE, READ_BOUND, LINE_LATEST = 26, 27, 28, 29
 END = 0xFF
 
 MARKER = 0x100
@@ -171,8 +171,17 @@ class Case:
         self.wait_samples(first + count + 16)
         self.command(RATE_CHECK, round(100 * limit))
 
+    def expect_halted(self):
+        """Stop the generator where a program of the case is still running in the model."""
+        running = [e.index for e in self.chip.elements if not e.halted]
+        if running:
+            raise RuntimeError(f"{self.name}: elements {running} still run")
+
     def ready_bound(self, cycles):
         self.command(READY_BOUND, cycles)
+
+    def line_latest(self, cycles):
+        self.command(LINE_LATEST, cycles)
 
     def read_bound(self, cycles):
         self.command(READ_BOUND, cycles)
@@ -319,6 +328,7 @@ def case_workload(case, rng):
     afe_setup(case, width)
     load_ring(case, lines, width)
     case.write(IRQ_ENABLE, 0x3F)
+    case.line_latest(line_latest_cycles(width))
     case.write(CTRL, 4)
     case.start(case.all_pe)
     case.wait_core(9000)
@@ -338,6 +348,17 @@ def case_workload(case, rng):
         case.read(LINE_WIDTH)
         case.wait_core(41)
     case.wait_reads()
+
+    # A due image packet waits for one record at most, so twelve reads back to back must not
+    # slow the ring. Records that kept the port would fill the formatter's FIFO.
+    case.say("twelve reads back to back beside the image stream")
+    first = 2 * per_line + 512
+    case.command(RATE_WINDOW, 192 << 16 | first)
+    case.wait_samples(first)
+    for _ in range(12):
+        case.read(FMT_SHIFT)
+    case.wait_samples(first + 192 + 16)
+    case.command(RATE_CHECK, 400)
     case.read_bound(0)
     case.wait_samples()
     case.say("all lines out")
@@ -472,9 +493,17 @@ def case_lockstep(case, rng):
 # Longest host_ready low time while every strip write meets a lockstep load, and the time
 # that PE_HALT and six ID reads may take, both derived in the testbench guide
 READY_LOW_STRIP = 10
+READY_LOW_SOFT_RESET = 24
+READY_LOW_SHARED = 15
 HALT_READS_CYCLES = 250
 # Longest time from a read command to the end of its record while image packets stream
 READ_RECORD_CYCLES = 60
+
+
+def line_latest_cycles(width, maxwait=0):
+    """Longest interval between line starts with LINE_PERIOD at 0: the line's start period and
+    width periods, the fall at which the sensor is idle again, and LINE_MAXWAIT periods."""
+    return 12 * (width + 2 + maxwait)
 
 
 def starve_passes(case, address, samples):
@@ -529,7 +558,58 @@ def lockstep_starve(case, rng):
     case.wait_samples()
     case.read(STATUS)
     case.sync()
+    lockstep_shared_fill(case, rng)
     lockstep_timing(case, rng)
+
+
+def lockstep_shared_fill(case, rng):
+    """A host write meets a lockstep load and, after LB_FREE, an AFE write at one bank."""
+    n = case.num_pe
+    case.say("lockstep loads, a sensor line and a host strip in one bank after LB_FREE")
+    bank = case.chip.line_count % 4
+    starts = case.chip.afe_lines + 1
+    case.write(CTRL, 2)
+    case.program(0, "LOOP r0, 2\nLD r1, r2, 0\nLD r3, r2, 0")
+    case.registers(0, {0: 0, 2: sample_address(bank, 200, 0)})
+    case.write(LINE_WIDTH, 100)
+    case.write(LINE_PERIOD, 200)
+    case.chip.afe_budget = case.chip.afe_lines + 1
+    case.write(CTRL, 6)
+    case.wait_starts(starts)
+    case.write(LB_FREE, 1 << bank)
+    case.chip.lock_budget = case.chip.lock_count + 1000
+    case.start(1)
+    case.wait_core(60)
+    case.ready_bound(READY_LOW_SHARED)
+    data = [rng.randrange(0, 256) for _ in range(192)]
+    case.strip(sample_address(bank, 300, 0), data)
+    case.deadline(HALT_READS_CYCLES)
+    case.write(PE_HALT, 1)
+    case.read(ID)
+    case.read(ID)
+    case.wait_reads()
+    case.ready_bound(0)
+    case.chip.lock_budget = None
+    case.chip.afe_budget = None
+    case.write(CTRL, 3)
+    case.write(CTRL, 0)
+    case.write(LINE_PERIOD, 0)
+    case.read(PE_STATUS)
+
+    # The soft reset left every bank free, so a one-sample segment claims this one again.
+    case.say("the host's samples read back through the ring")
+    case.strip(sample_address(bank, 500, 0), [0])
+    case.write(LB_COMMIT, 1 << bank)
+    case.program(0, dump_program(bank, sample_address(bank, 300, 0), len(data)))
+    for element in range(1, n):
+        case.program(element, "\n".join(forward(2 * len(data), int(element == n - 1))
+                                         + ["HALT"]))
+    case.start(case.all_pe)
+    case.wait_samples()
+    case.write(LB_FREE, 0xF)
+    case.read(STATUS)
+    case.sync()
+    case.expect_halted()
 
 
 # Lengths of out_ready low and high while the hold program runs, in core cycles
@@ -581,6 +661,7 @@ def lockstep_timing(case, rng):
     case.wait_core(600)
     case.out_ready(1)
     case.wait_samples()
+    case.expect_halted()
     case.read(PE_STATUS)
     case.write(CTRL, 0)
     case.read(CTRL)
@@ -746,6 +827,25 @@ def corner_programs(lockstep):
         "NOP", "NOP",
     ] + send(4, 7, 8) + ["HALT"]
 
+    # Branches into the end address from just before it, on odd passes. The fetch of the end
+    # that the branch squashes has already counted a pass.
+    into = [
+        "LDI r2, 5", "LDI r3, 0", "LDI r4, 1", "LDI r7, 0",
+        "LOOP r2, i_end",
+        "i_top: ADDI r3, r3, 1", "NOP", "NOP",
+        "AND r5, r3, r4", "NOP", "NOP",
+        "BNZ r5, i_end",
+        "i_end: NOP",
+        "LDI r2, 6", "LDI r6, 0", "NOP", "NOP",
+        "LOOP r2, k_end",
+        "k_top: ADDI r7, r7, 1", "NOP", "NOP",
+        "AND r5, r7, r4", "NOP", "NOP",
+        "BNZ r5, k_end",
+        "ADDI r6, r6, 16",
+        "k_end: NOP",
+        "NOP", "NOP",
+    ] + send(3, 6, 7) + ["HALT"]
+
     # A two-instruction loop sends one word a pass. A one-instruction body breaks the
     # rule of two, so only the code after it is judged.
     short = ["LDI r2, 3", "LDI r3, 90", "LDI r4, 2", "LDI r5, 0",
@@ -757,7 +857,7 @@ def corner_programs(lockstep):
     short += ["LOOP r4, k_end",
               "k_end: NOP",
               "LDI r5, 77", "NOP", "NOP"] + send(5) + ["HALT"]
-    return ["\n".join(entry), "\n".join(replace), "\n".join(short)]
+    return ["\n".join(entry), "\n".join(replace), "\n".join(into), "\n".join(short)]
 
 
 def hold_program(num_pe, passes):
@@ -839,6 +939,7 @@ def run_corners(case, lockstep):
             case.program(n - 1, source)
             case.start(1 << (n - 1))
         case.wait_samples()
+        case.expect_halted()
     case.read(PE_STATUS)
 
 
@@ -1072,6 +1173,7 @@ def case_drop(case, rng):
     case.write(LINE_MAXWAIT, 60)
     case.write(IRQ_ENABLE, SAMPLE_DROP)
     load_ring(case, lines, width)
+    case.line_latest(line_latest_cycles(width, 60))
     case.write(CTRL, 4)
     base = len(case.expected)
     case.start(case.all_pe)
@@ -1148,6 +1250,7 @@ def case_soft_reset(case, rng):
     case.write(CTRL, 4)
     case.wait_starts(2)
     case.wait_core(12 * 4 + 3 * width * 2)
+    case.ready_bound(READY_LOW_SOFT_RESET)
     case.host([0x1000, CTRL, 5, 0,
                0x1000, FMT_SHIFT, 6, 0])
     case.write(0x8000, assemble("LDI r9, 300")[0])
@@ -1158,6 +1261,8 @@ def case_soft_reset(case, rng):
     case.read(PE_STATUS)
     case.read(CTRL)
     case.read(DROP_COUNT, mask=0xFFFF, nonzero=True)
+    case.sync()
+    case.ready_bound(0)
     case.say("lines paced by LINE_PERIOD")
     case.wait_starts(4)
     case.command(LINE_PERIOD_CHECK, 60 * 12)
@@ -1361,6 +1466,61 @@ def release_pass(case, rng, banks, gate, first):
     case.read(PE_STATUS)
 
 
+def bank_hammer(element, last, upstream, address, passes):
+    """Loads of one word as fast as the element may issue them, then one word of its own."""
+    text = [f"LDI r0, {address}", f"LDI r13, {passes}", "ID r5", "NOP",
+            "LOOP r13, hammer_end",
+            "LD r1, r0, 0", "LD r2, r0, 0", "LD r3, r0, 0", "hammer_end: LD r4, r0, 0",
+            "ADDI r5, r5, 50", "NOP", "NOP"]
+    text += forward(upstream, int(last)) + [f"SEND r5, {int(last)}", "HALT"]
+    return "\n".join(text)
+
+
+def shared_fill(case, rng):
+    """After LB_FREE on the bank that a line fills, the host claims it too, and every element
+    loads from it, so an AFE write, a host write and every element's load meet there."""
+    n = case.num_pe
+    case.say("the host and the AFE fill one bank after LB_FREE while every element loads it")
+    bank = case.chip.line_count % 4
+    case.write(PE_HALT, case.all_pe)
+    case.wait_core(50)
+    case.write(FMT_SHIFT, 0)
+    for element in range(n):
+        case.program(element, bank_hammer(element, element == n - 1, element,
+                                          sample_address(bank, 200, element % 3), 150))
+    # One line only: the next is due 200 sensor periods later, after the scan is stopped.
+    case.write(LINE_PERIOD, 200)
+    case.chip.afe_budget = case.chip.afe_lines + 1
+    case.write(CTRL, 4)
+    case.wait_starts(5)
+    case.write(LB_FREE, 1 << bank)
+    case.start(case.all_pe)
+    case.ready_bound(READY_LOW_STRIP)
+    data = [rng.randrange(0, 256) for _ in range(192)]
+    case.strip(sample_address(bank, 300, 0), data)
+    case.ready_bound(0)
+    case.write(CTRL, 0)
+    case.chip.afe_budget = None
+    case.wait_samples()
+    case.read(STATUS, mask=0x3 << (2 * bank))
+
+    case.say("the host's samples read back through the ring")
+    case.write(LB_COMMIT, 1 << bank)
+    case.write(LB_USERS, 1)
+    case.program(0, dump_program(bank, sample_address(bank, 300, 0), len(data)))
+    for element in range(1, n):
+        case.program(element, "\n".join(forward(2 * len(data), int(element == n - 1))
+                                         + ["HALT"]))
+    case.start(case.all_pe)
+    case.wait_samples()
+    case.write(LINE_PERIOD, 0)
+    case.write(LB_USERS, case.all_pe)
+    case.write(LB_FREE, 0xF)
+    case.read(STATUS)
+    case.sync()
+    case.expect_halted()
+
+
 def case_banks(case, rng):
     n = case.num_pe
     case.say("bank release by LB_USERS in both orders, with WAITRDY")
@@ -1430,6 +1590,7 @@ def case_banks(case, rng):
     case.write(LB_FREE, 0xF)
     case.read(STATUS)
     case.sync()
+    shared_fill(case, rng)
 
     # Element 0 goes last, because its REL frees the bank.
     case.say("each element streams a strip with its loads used seven instructions later")
@@ -1858,7 +2019,7 @@ CASES = ["workload", "lockstep", "modes", "exits", "stall", "drop", "soft_reset"
 
 def build(name, num_pe, directory):
     rng = random.Random(name)
-    watchdogs = {"workload": 60, "lockstep": 60, "drop": 40, "resets": 60, "stall": 40, "alu": 90,
+    watchdogs = {"workload": 60, "lockstep": 90, "drop": 40, "resets": 60, "stall": 40, "alu": 90,
                  "banks": 60, "multiply": 60}
     case = Case(name, num_pe, watchdogs.get(name, 30))
     globals()["case_" + name](case, rng)
