@@ -335,46 +335,104 @@ or more words, which leaves room for every word already in flight.
 Where requests meet
 -------------------
 
+The longest wait is counted in core cycles from the first cycle in which the request is
+present. Where the wait has no bound, the table names what ends it. ``N`` is ``NUM_PE``.
+
 .. list-table::
    :header-rows: 1
 
    * - Requests
      - Outcome
+     - Longest wait
    * - A write and a load at one bank in one cycle
      - The write is done and the load waits at least one cycle. The element's
        ``lb_req_ready`` is low until its load is served.
+     - An AFE write never waits. A host write waits only as in the rows below. The load
+       waits as in the next row.
    * - Loads from several elements at one bank
      - Served one a cycle, round-robin. Responses to one element return in request order.
+     - 2N - 1 cycles (9 at five elements). Every other element is served at most once
+       ahead of a load, and writes take the bank in at most every other cycle. While
+       ``LB_FREE`` lets the host and the AFE fill one bank, writes can take three cycles
+       in four, and a load there waits up to 4N - 1 cycles.
    * - AFE samples and a host strip for one bank
      - Never both: a bank is filled by one of them at a time. A strip segment for a bank that
        is being filled by the AFE, or is ready, is discarded and counted in ``DISCARD_COUNT``,
-       and ``STRIP_DISCARD`` is set. The host FIFO does not stop.
+       and ``STRIP_DISCARD`` is set. The host FIFO does not stop. A line start and a segment
+       that claim one free bank in the same cycle give the bank to the line, and the segment
+       is discarded. Only after ``LB_FREE`` on a bank in use can both write it, and then the
+       AFE write goes first.
+     - The host write waits one cycle, because AFE samples come at most one in four cycles.
    * - A line start due while its bank is in use
      - The line waits for the bank. With ``LINE_MAXWAIT`` other than 0 it waits that long at
        most, then runs with every sample dropped and counted, and sets ``SAMPLE_DROP``.
+     - ``LINE_MAXWAIT`` sensor clock periods, or with 0 until the elements release the bank.
    * - A lockstep load and a host write at one bank
      - Only when a program reads a free or host-filled bank. In the write's first cycle the
        load is served and the write waits. In the next cycle the write is done and the load is
        never answered, so the elements report themselves neither halted nor drained until a
-       soft reset. The write waits at most one cycle.
+       soft reset.
+     - The host write waits one cycle, or two when an AFE write also takes the bank after
+       ``LB_FREE``.
+   * - A lockstep load and an AFE write at one bank
+     - Only when a program reads the bank that a sensor line fills. The write is done and the
+       load is never answered, as above.
+     - None.
+   * - A strip sample and the next host packet
+     - The header of the next packet is taken once the last sample of the segment has gone
+       to the line-buffer arbiter.
+     - Four cycles, two for each of the last two samples.
+   * - A host packet behind a configuration read
+     - Taken once the readback record has been sent. While ``out_ready`` is low the host FIFO
+       fills behind the read and ``host_ready`` falls.
+     - As for the readback record below, without limit while ``out_ready`` is low.
    * - Microcode or register write to a running element
      - Refused. The element is unchanged and ``UCODE_REFUSED`` is set.
+     - None.
    * - ``CTRL.LOCK_MODE`` changed while an element runs or holds a word or a load
      - Refused. The mode is unchanged, ``MODE_REFUSED`` is set, and the other bits of the
        write take effect.
+     - None.
+   * - A word on a ring link
+     - The word moves when the receiving input FIFO has room. In pipelined mode a sender waits
+       for it, and in lockstep mode a word still on the link when its sender sends again is
+       replaced and sets the sender's error flag.
+     - Until the receiving program takes a word with ``RECV``, without limit.
    * - A word on the wrap hop
      - With its exit bit set it goes to the output, otherwise to element 0. In lockstep mode
        each exit word also gives element 0 a zero word in the same cycle.
+     - An exit word waits for room in the formatter's FIFO, so only while ``out_ready`` is
+       low, and in lockstep mode also for room in element 0's input FIFO. Any other word
+       waits for element 0's input FIFO, as on every link.
+   * - Lockstep words and the formatter's FIFO
+     - The formatter raises ``lock_hold`` at 16 words. Element 0 stops fetching two cycles
+       later, and the instructions it has already broadcast still issue, three cycles after
+       the broadcast. At any element count at most seven more words arrive, so the FIFO never
+       holds more than 23 and no exit word waits for room.
+     - The stream is held while ``out_ready`` keeps the FIFO at 16 words or more, without
+       limit.
+   * - A lockstep branch, loop or ``WAITRDY`` and element 0's next fetch
+     - Element 0 fetches nothing more until its own decode has settled the word. Every element
+       decodes a broadcast word three cycles after element 0 sent it.
+     - Three cycles, or longer while ``lock_hold`` is raised. A ``WAITRDY`` waits until its
+       bank is ready, without limit.
    * - A readback and image samples
      - The record goes out between two packets. Its place relative to samples produced in
        the same period is free, and the SoC tells the two apart by the first byte.
+     - While ``out_ready`` stays high a record is sent by its 23rd byte slot (the rest of a
+       16-sample packet, then its own seven bytes), and a due image packet waits for one
+       record at most. While ``out_ready`` is low both wait without limit.
    * - ``out_ready`` falls in the middle of a packet
      - At most four more bytes follow. The packet resumes, unbroken, when ``out_ready`` rises.
+     - Until ``out_ready`` rises.
    * - A host word during a soft reset
      - ``host_ready`` is low from the soft-reset write until every unit has left the reset.
        Words already in the FIFO are executed afterwards, in order.
+     - 21 cycles from the execution of the soft-reset write, then the crossing of
+       ``host_ready`` into ``host_clk``.
    * - Two configuration writes to one register
      - Executed in arrival order, one at a time.
+     - None.
 
 How long ``out_ready`` may stay low
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

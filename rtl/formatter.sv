@@ -63,6 +63,7 @@ module formatter (
   logic                     send;
   logic [7:0]               send_byte;
   logic                     flush;
+  logic [4:0]               record_wait;
 
   // Mark the formatter out of reset
   always_ff @(posedge clk or negedge unit_rst_n) begin
@@ -106,6 +107,15 @@ module formatter (
   end
 
   assign lock_hold_request = lock_mode & (count[5] | count[4]);
+
+  // Check the room under lock_hold
+  // Element 0 holds its fetch two cycles after the request, and its last broadcast word issues
+  // three cycles after that, so at most seven words arrive once 16 are held.
+  always @(posedge clk) begin
+    if (unit_rst_n && lock_mode && push) begin
+      assert (count < 6'd23);
+    end
+  end
 
   // Convert the head word to a byte
   assign head_word = fifo_word[read_ptr];
@@ -226,6 +236,25 @@ module formatter (
           end
         end
       endcase
+    end
+  end
+
+  // Check the readback record's longest wait
+  // A record waits for the rest of an image packet at most, so it is taken by its 23rd byte
+  // slot.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_wait <= '0;
+    end else if (!rb_valid || rb_ready) begin
+      record_wait <= '0;
+    end else if (step) begin
+      record_wait <= record_wait + 5'd1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (record_wait <= 5'd22);
     end
   end
 

@@ -47,6 +47,7 @@ module lb_arbiter #(
 
   localparam logic [1:0] FREE      = 2'd0;
   localparam logic [1:0] HOST_FILL = 2'd1;
+  localparam int LOAD_WAIT_LIMIT   = 4 * NUM_PE - 1;
 
   wire  [NUM_PE-1:0]       hold_valid;
   wire  [NUM_PE-1:0]       load_pending;
@@ -81,6 +82,7 @@ module lb_arbiter #(
     logic        held;
     logic [12:0] held_addr;
     wire  [12:0] addr;
+    logic [4:0]  wait_cycles;
 
     assign granted[k] = grant[0][k] | grant[1][k] | grant[2][k] | grant[3][k];
 
@@ -106,6 +108,26 @@ module lb_arbiter #(
     assign load_bank[k] = addr[12:11];
     assign load_word[k] = addr[10:2];
     assign load_lane[k] = addr[1:0];
+
+    // Check the load's longest wait at its bank
+    // Every other element is served at most once ahead of it. Writes leave the bank free at
+    // least one cycle in two, or one in four while LB_FREE lets the host and the AFE fill one
+    // bank, so the wait stays within four cycles a grant.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        wait_cycles <= '0;
+      end else if (load_pending[k] & ~granted[k]) begin
+        wait_cycles <= wait_cycles + 5'd1;
+      end else begin
+        wait_cycles <= '0;
+      end
+    end
+
+    always @(posedge clk) begin
+      if (rst_n) begin
+        assert (wait_cycles <= 5'(LOAD_WAIT_LIMIT));
+      end
+    end
   end
 
   assign req_ready = ~hold_valid;
