@@ -21,6 +21,9 @@ puts "synth: reading [llength $::env(PE_RTL)] RTL files"
 read_slang --threads 1 --top $top {*}$::env(PE_RTL)
 hierarchy -check -top $top
 
+# Drop the RTL assertions, which are for simulation
+chformal -remove
+
 # Elaborate and optimize
 synth -top $top -flatten -run :fine
 opt -fast -full
