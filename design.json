@@ -26,6 +26,7 @@
     "rtl/pe_ring_out.sv",
     "rtl/pe_round.sv",
     "rtl/pe_sequencer.sv",
+    "rtl/revision_id.sv",
     "rtl/rodingite.sv",
     "rtl/rodingite_core.sv",
     "rtl/rst_sync.sv",

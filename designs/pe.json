@@ -46,6 +46,7 @@
       "rtl/lb_ram.sv",
       "rtl/lb_xbar.sv",
       "rtl/lock_bcast.sv",
+      "rtl/revision_id.sv",
       "rtl/rodingite.sv",
       "rtl/rodingite_core.sv",
       "rtl/rst_sync.sv",

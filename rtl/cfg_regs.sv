@@ -54,7 +54,7 @@ module cfg_regs #(
 
   localparam logic [6:0] ELEMENT_MASK = 7'((1 << NUM_PE) - 1);
   localparam logic [27:0] STATUS_MASK = 28'((64'd1 << (4 * NUM_PE)) - 64'd1);
-  localparam logic [31:0] ID_VALUE = 32'h5249_0100 | 32'(NUM_PE);
+  localparam logic [15:0] ID_CHIP = 16'h5249;
 
   localparam logic [15:0] HEADER_WRITE = 16'h1000;
   localparam logic [15:0] HEADER_READ = 16'h2000;
@@ -154,6 +154,7 @@ module cfg_regs #(
   logic [15:0] drop_lines;
   logic [15:0] discard_samples;
   logic [3:0]  free_banks;
+  logic [7:0]  revision;
   logic [31:0] read_value;
 
   // Take words from the FIFO
@@ -516,6 +517,11 @@ module cfg_regs #(
 
   // Readback
 
+  // Read the revision from its tie cells
+  revision_id u_revision (
+    .revision (revision)
+  );
+
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       free_banks[b] = bank_state[2*b+:2] == 2'd0;
@@ -525,7 +531,7 @@ module cfg_regs #(
   // Select the read value
   always_comb begin
     case (command_addr)
-      ADDR_ID:            read_value = ID_VALUE;
+      ADDR_ID:            read_value = {ID_CHIP, revision, 8'(NUM_PE)};
       ADDR_CTRL:          read_value = {29'd0, scan_enable, lock_mode, 1'b0};
       ADDR_STATUS:        read_value = {4'd0, afe_line_count, 4'd0, free_banks, bank_state};
       ADDR_IRQ_STATUS:    read_value = {25'd0, irq_status};
