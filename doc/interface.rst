@@ -369,15 +369,16 @@ present. Where the wait has no bound, the table names what ends it. ``N`` is ``N
        most, then runs with every sample dropped and counted, and sets ``SAMPLE_DROP``.
      - ``LINE_MAXWAIT`` sensor clock periods, or with 0 until the elements release the bank.
    * - A lockstep load and a host write at one bank
-     - Only when a program reads a free or host-filled bank. In the write's first cycle the
-       load is served and the write waits. In the next cycle the write is done and the load is
-       never answered, so the elements report themselves neither halted nor drained until a
-       soft reset.
-     - The host write waits one cycle, or two when an AFE write also takes the bank after
-       ``LB_FREE``.
+     - Only when a program reads a free or host-filled bank. The load is served and the write
+       waits. While it waits, ``lock_hold`` is raised, so element 0 stops fetching and the
+       loads it has already fetched drain. No load is lost, and the program runs on once the
+       write is done.
+     - Eight cycles: three for the hold to reach element 0's fetch, then the five instructions
+       already fetched. Nine when an AFE write also takes the bank after ``LB_FREE``.
    * - A lockstep load and an AFE write at one bank
      - Only when a program reads the bank that a sensor line fills. The write is done and the
-       load is never answered, as above.
+       load is never answered, so the elements report themselves not drained until a soft
+       reset.
      - None.
    * - A strip sample and the next host packet
      - The header of the next packet is taken once the last sample of the segment has gone

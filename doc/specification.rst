@@ -416,11 +416,14 @@ At each bank, a write wins over loads, and loads from different elements are ser
 round-robin, one a cycle. The AFE and the host never write one bank at once, because a bank
 is filled by one of them at a time. A lockstep load never meets a write, because lockstep reads
 ready banks and the host writes only a free or host-filled bank. Should a program break this,
-the lockstep load loses to an AFE write. It wins over a host write in the write's first cycle
-and loses to it in the next, so a host write waits at most one cycle however often the program
-loads its bank. A lockstep load that loses its bank is never answered, so every element keeps a
-load outstanding and reports itself neither halted nor drained. The host port keeps taking
-packets, and a soft reset clears the elements.
+the lockstep load wins over a host write and loses to an AFE write. A lockstep load cannot wait,
+so a host write that loses to one raises ``lock_hold`` for as long as it waits, and element 0
+stops fetching until the write is done. The write waits at most eight cycles however often the
+program loads its bank (nine with an AFE write after ``LB_FREE``), and no lockstep load is lost
+to it, so the program still computes on the words it loads. The host port keeps taking
+packets, so ``PE_HALT`` and a soft reset always reach the elements. A lockstep load that loses
+to an AFE write is never answered, so every element keeps a load outstanding and reports itself
+not drained until a soft reset.
 
 .. list-table:: Load stages
    :header-rows: 1

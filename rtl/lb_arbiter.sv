@@ -30,6 +30,9 @@ module lb_arbiter #(
   input  logic [15:0]             hw_data,
   output logic                    hw_ready,
 
+  // Fetch hold for a host write that lockstep loads keep out
+  output logic                    host_hold,
+
   // Banks
   input  logic [3:0][1:0]         bank_state,
   output logic [3:0]              bank_load,
@@ -48,6 +51,7 @@ module lb_arbiter #(
   localparam logic [1:0] FREE      = 2'd0;
   localparam logic [1:0] HOST_FILL = 2'd1;
   localparam int LOAD_WAIT_LIMIT   = 4 * NUM_PE - 1;
+  localparam int HOST_WAIT_LIMIT   = 9;
 
   wire  [NUM_PE-1:0]       hold_valid;
   wire  [NUM_PE-1:0]       load_pending;
@@ -59,7 +63,7 @@ module lb_arbiter #(
   wire  [3:0]              host_served;
   logic                    released;
   logic                    host_pending;
-  logic                    host_waited;
+  logic [4:0]              host_wait_cycles;
   logic [12:0]             host_addr;
   logic [15:0]             host_data;
   wire  [1:0]              seg_bank;
@@ -134,11 +138,11 @@ module lb_arbiter #(
 
   // Arbitrate each bank
   // An AFE write goes first, then a lockstep load, then a host write, then element loads in turn.
-  // A host write that has waited a cycle goes ahead of a lockstep load, and that load is never
-  // answered. Without this a program that loads one bank in every cycle would hold the host port.
+  // A lockstep load cannot wait, so a host write that loses to one holds element 0's fetch
+  // instead. Without the hold a program that loads one bank in every cycle would keep the write
+  // out for ever, and with it the host port.
   for (genvar b = 0; b < 4; b++) begin : gen_bank
     wire                afe_here;
-    wire                lock_here;
     wire                lock_served;
     wire                host_here;
     wire  [NUM_PE-1:0]  candidate;
@@ -149,9 +153,8 @@ module lb_arbiter #(
     logic [2:0]         grant_elem;
 
     assign afe_here = afe_write & (afe_write_bank == 2'(b));
-    assign lock_here = lock_mode & req_valid[0] & (req_addr[0][12:11] == 2'(b));
+    assign lock_served = lock_mode & req_valid[0] & (req_addr[0][12:11] == 2'(b)) & ~afe_here;
     assign host_here = host_pending & (host_addr[12:11] == 2'(b));
-    assign lock_served = lock_here & ~afe_here & ~(host_here & host_waited);
     assign host_served[b] = host_here & ~afe_here & ~lock_served;
 
     for (genvar k = 0; k < NUM_PE; k++) begin : gen_candidate
@@ -232,23 +235,32 @@ module lb_arbiter #(
 
   assign hw_ready = released & ~host_pending;
 
-  // Mark a buffered write that has waited
-  // A new write is taken only in a cycle without one pending, so a write that was pending in
-  // the cycle before is the same write.
+  // Hold the lockstep fetch while a host write waits
+  // The hold reaches element 0 two cycles later, and the loads already fetched still issue.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      host_waited <= 1'b0;
+      host_hold <= 1'b0;
     end else begin
-      host_waited <= host_pending;
+      host_hold <= lock_mode & host_pending & (host_served == '0);
     end
   end
 
   // Check the host write's longest wait
-  // It loses at most one cycle to a lockstep load or an AFE write and one more to an AFE write,
-  // which comes at most once in four cycles.
+  // It loses to the loads of the three cycles the hold takes to reach element 0 and of the five
+  // instructions already fetched, and to one AFE write, which comes at most once in four cycles.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      host_wait_cycles <= '0;
+    end else if (host_pending & (host_served == '0)) begin
+      host_wait_cycles <= host_wait_cycles + 5'd1;
+    end else begin
+      host_wait_cycles <= '0;
+    end
+  end
+
   always @(posedge clk) begin
-    if (rst_n && host_pending && $past(host_pending) && $past(host_pending, 2)) begin
-      assert (host_served != '0);
+    if (rst_n) begin
+      assert (host_wait_cycles <= 5'(HOST_WAIT_LIMIT));
     end
   end
 

@@ -142,6 +142,7 @@ module rodingite_core #(
   wire                     lock_hold;
   wire  [NUM_PE-1:0]       pe_lock_hold;
   wire                     lock_hold_request;
+  wire                     host_hold;
 
   // Formatter and test
   wire  [7:0] fmt_out_data;
@@ -343,6 +344,7 @@ module rodingite_core #(
     .hw_addr         (hw_addr),
     .hw_data         (hw_data),
     .hw_ready        (hw_ready),
+    .host_hold       (host_hold),
     .bank_state      (bank_state),
     .bank_load       (bank_load),
     .bank_write      (bank_write),
@@ -479,7 +481,7 @@ module rodingite_core #(
     .instr_out_valid (lock_instr_out_valid[0]),
     .instr_in        (lock_instr_in),
     .instr_in_valid  (lock_instr_in_valid),
-    .hold_request    (lock_hold_request),
+    .hold_request    (lock_hold_request | host_hold),
     .lock_hold       (lock_hold)
   );
 
@@ -550,8 +552,7 @@ module rodingite_core #(
     end
   end
 
-  // A lockstep load that meets an AFE write, or a host write that has waited a cycle, loses its
-  // bank and is never answered.
+  // A lockstep load that meets an AFE write loses its bank and is never answered.
   assign lock_load = lock_mode & lb_req_valid[0] & ~bank_write[load_bank[0]];
 
   always @(posedge core_clk) begin
