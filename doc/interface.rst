@@ -391,6 +391,13 @@ present. Where the wait has no bound, the table names what ends it. ``N`` is ``N
    * - Microcode or register write to a running element
      - Refused. The element is unchanged and ``UCODE_REFUSED`` is set.
      - None.
+   * - ``PE_START`` for an element that runs
+     - Ignored by that element, which runs on from where it is. No flag is set, so halt the
+       element and poll ``PE_STATUS`` before you start it at a new address.
+     - None.
+   * - ``LB_FREE`` and a line end or the last release at one bank in one cycle
+     - The bank becomes free. The line end or release of that cycle is lost with it.
+     - None.
    * - ``CTRL.LOCK_MODE`` changed while an element runs or holds a word or a load
      - Refused. The mode is unchanged, ``MODE_REFUSED`` is set, and the other bits of the
        write take effect.
