@@ -205,3 +205,111 @@ specification and budgets had wrong and stay open for any later restaging.
      - low
      - Withdrawn with R-L1. The specification's budgets are those of the frozen design.
      - none
+
+Functional review of release 1.2
+--------------------------------
+
+A reviewer with the requirements, the interface description, the specification, the RTL and
+the testbench worked cases through the RTL of release 1.2 and confirmed its finding by
+simulation. It did not reach the sequencer's branch and loop corners, the lockstep broadcast
+timing or the room under the formatter's ``lock_hold`` threshold. Every meeting point of
+requests was then given a longest wait in the interface description (Where requests meet),
+with an RTL assertion or a bench check of it, and those three areas were probed by new bench
+sections, which found no further fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Element 0 alone in lockstep runs ``LOOP r0, 2; LD r1, r2, 0; LD r3, r2, 0`` on a free
+       bank 0, and the host then sends a strip segment for bank 0. The arbiter serves the
+       lockstep load ahead of the buffered host write in every cycle, so the write never
+       completes, the configuration unit waits in its strip-data state, the host FIFO fills
+       and ``host_ready`` falls. A later ``PE_HALT`` or soft reset never executes, and only
+       ``rst_n`` recovers the chip.
+     - high
+     - A host write that loses its bank to a lockstep load raises ``lock_hold`` until it is
+       done, so element 0 stops fetching and the loads already fetched drain. The write waits
+       at most eight cycles, nine beside an AFE write after ``LB_FREE``, and no lockstep load
+       is lost to it. ``ID`` reads revision 0x02.
+     - ``test=lockstep``: the case with a bound on how long ``host_ready`` stays low and a
+       deadline on ``PE_HALT`` and six ``ID`` reads, seen to fail on the release 1.2 RTL; an
+       RTL assertion on the host write's wait
+
+Review of the fix
+-----------------
+
+The first fix let a host write that had waited a cycle take its bank from the lockstep load,
+which was then never answered. A reviewer who had no part in it worked cases through that RTL
+with the requirements and the changed specification and interface description, and
+confirmed the faults below by simulation. The fix was then changed to the hold of the table
+above. The reviewer had the RTL without the bench's new case, and so also reported that no
+test covered the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F-R1
+     - A lockstep load displaced by a host write is never answered, so every element's load
+       destination queue stays one entry out, and every later lockstep load, legal loads of
+       ready banks included, writes the wrong register until a soft reset. Nothing is
+       flagged. The lockstep case with each row's two loads in adjacent instructions gave 20
+       wrong results.
+     - medium
+     - No lockstep load is displaced. The host write holds element 0's fetch instead.
+     - ``test=lockstep``: adjacent lockstep loads in the bank that a strip is writing, then
+       loads from a ready bank, checked against the model; seen to fail on the first fix
+   * - F-R2
+     - With the F1 program and a segment of 10 to 15 samples, the lost loads wrap the load
+       unit's count of outstanding loads, so every element reports itself halted and drained
+       and a ``LOCK_MODE`` write is accepted, against the documents.
+     - medium
+     - As F-R1, since no load is lost to a host write.
+     - ``test=lockstep``: segments of 10, 12 and 15 samples, then ``PE_HALT``,
+       ``PE_STATUS`` and a ``LOCK_MODE`` write checked by readback; seen to fail on the
+       first fix
+   * - F-R3
+     - No test covered the fix, and every run passed on the release 1.2 arbiter.
+     - medium
+     - The bench case of F1 (it was on the bench's own change, which the review did not
+       have).
+     - ``test=lockstep``
+   * - F-R4
+     - The top's tie repair deletes every tie cell and places new ones named after their
+       loads, so the eight revision tie cells would not survive placement.
+     - low
+     - The revision tie cells are held (dont_touch) ahead of the tie repair, and placed by a
+       stage of their own beside the configuration registers.
+     - The revision stage, which stops unless it finds exactly eight tie cells
+   * - F-R5
+     - The specification gave the host write's wait as one cycle in every case, against the
+       interface description's one or two.
+     - low
+     - Both now give the wait of the hold, eight cycles or nine.
+     - none
+   * - F-R6
+     - The interface description left out ``PE_START`` for a running element, which is
+       ignored without a flag, and ``LB_FREE`` in the cycle of a line end or the last
+       release, which frees the bank.
+     - low
+     - Both are rows of Where requests meet.
+     - none
+   * - F-R7
+     - The RTL assertion on an element load's wait checks 4N - 1 cycles everywhere, so a
+       regression past the stated 2N - 1 outside ``LB_FREE`` would pass.
+     - low
+     - None. A probe at four to seven elements saw at most 2N - 1 cycles there, but no
+       check holds that bound.
+     - open
