@@ -108,11 +108,20 @@ module formatter (
 
   assign lock_hold_request = lock_mode & (count[5] | count[4]);
 
+  // Check only once a reset has acted, since a netlist simulation may start from any state
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check the room under lock_hold
   // Element 0 holds its fetch two cycles after the request, and its last broadcast word issues
   // three cycles after that, so at most seven words arrive once 16 are held.
   always @(posedge clk) begin
-    if (unit_rst_n && lock_mode && push) begin
+    if (reset_seen && unit_rst_n && lock_mode && push) begin
       assert (count < 6'd23);
     end
   end
@@ -253,7 +262,7 @@ module formatter (
   end
 
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (record_wait <= 5'd22);
     end
   end

@@ -81,6 +81,15 @@ module lb_arbiter #(
     return first & (~first + 1'b1);
   endfunction
 
+  // Check only once a reset has acted, since a netlist simulation may start from any state
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Hold a request that lost at its bank
   for (genvar k = 0; k < NUM_PE; k++) begin : gen_elem
     logic        held;
@@ -128,7 +137,7 @@ module lb_arbiter #(
     end
 
     always @(posedge clk) begin
-      if (rst_n) begin
+      if (reset_seen && rst_n) begin
         assert (wait_cycles <= 5'(LOAD_WAIT_LIMIT));
       end
     end
@@ -259,7 +268,7 @@ module lb_arbiter #(
   end
 
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (host_wait_cycles <= 5'(HOST_WAIT_LIMIT));
     end
   end

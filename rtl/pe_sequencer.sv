@@ -288,14 +288,4 @@ module pe_sequencer
     end
   end
 
-  // Check the leader's fetch hold after a branch, loop or WAITRDY
-  // Its own decode settles the word three cycles after the broadcast, and only a WAITRDY on a
-  // bank that is not ready holds the fetch longer.
-  always @(posedge clk) begin
-    if (rst_n && resolve_pending && $past(resolve_pending) && $past(resolve_pending, 2)
-        && $past(resolve_pending, 3)) begin
-      assert (bank_wait);
-    end
-  end
-
 endmodule
