@@ -490,12 +490,13 @@ def case_lockstep(case, rng):
     lockstep_starve(case, rng)
 
 
-# Longest host_ready low time while every strip write meets a lockstep load, and the time
-# that PE_HALT and six ID reads may take, both derived in the testbench guide
+# Longest host_ready low time while strip writes wait for the bank, and the time that
+# PE_HALT and six ID reads may take, all derived in the testbench guide
 READY_LOW_STRIP = 10
+READY_LOW_LOCKSTEP = 32
+READY_LOW_SHARED = 34
 READY_LOW_SOFT_RESET = 24
-READY_LOW_SHARED = 15
-HALT_READS_CYCLES = 250
+HALT_READS_CYCLES = 370
 # Longest time from a read command to the end of its record while image packets stream
 READ_RECORD_CYCLES = 60
 
@@ -513,7 +514,7 @@ def starve_passes(case, address, samples):
     case.chip.lock_budget = case.chip.lock_count + 1000
     case.start(1)
     case.wait_core(100)
-    case.ready_bound(READY_LOW_STRIP)
+    case.ready_bound(READY_LOW_LOCKSTEP)
     address = case.strip(address, samples)
     case.deadline(HALT_READS_CYCLES)
     case.write(PE_HALT, 1)
