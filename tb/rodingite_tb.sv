@@ -122,16 +122,22 @@ module rodingite_tb;
   logic [15:0] host_queue [$];
   int host_words = 0;
 
+  string last_error = "";
+
   task automatic fail(input string message);
     errors++;
     if (errors <= 20)
       $display("[%0t] ERROR %s", $time, message);
+    last_error = $sformatf("[%0t] ERROR %s", $time, message);
   endtask
 
+  // Repeat the last error past the first 20, because it names what ended the run.
   task automatic finish_run();
     if (errors == 0)
       $display("BENCH PASS");
     else begin
+      if (errors > 20)
+        $display("last %s", last_error);
       $display("%0d errors", errors);
       $display("BENCH FAIL");
     end

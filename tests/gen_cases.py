@@ -559,8 +559,129 @@ def lockstep_starve(case, rng):
     case.wait_samples()
     case.read(STATUS)
     case.sync()
+    lockstep_adjacent(case, rng)
+    lockstep_halt_status(case, rng)
     lockstep_shared_fill(case, rng)
     lockstep_timing(case, rng)
+
+
+def byte_rounds(register, tag):
+    """Send every element's register out as its low and high byte, with 255 in r15."""
+    return ([f"AND r4, r{register}, r15", f"SHR r{register}, r{register}, 8", "NOP", "NOP"]
+            + lockstep_rounds(4, f"{tag}l")
+            + [f"AND r{register}, r{register}, r15", "NOP", "NOP"]
+            + lockstep_rounds(register, f"{tag}h"))
+
+
+def adjacent_load_program(num_pe, passes, written, ready):
+    """Two loads in adjacent instructions from the bank that the host is writing, then loads
+    from a ready bank, with every loaded word folded into the results."""
+    # Make a pass 13 cycles long, so that it drifts against the 20 ns host words and strip
+    # samples meet the load pair at every phase. A pass of 12 cycles (100 ns) keeps one
+    # phase, which can miss the pair every time.
+    text = [
+        f"LDI r12, {passes}", f"LDI r11, {num_pe}", "LDI r15, 255",
+        f"LDI r0, {written}", f"LDI r8, {written + 4}", f"LDI r3, {ready}",
+        "LDI r5, 0", "LDI r6, 0", "LDI r13, 0", "LDI r14, 0",
+        "LOOP r12, adjacent_end",
+        "LD r1, r0, 0", "LD r2, r8, 0",
+        "ADDI r0, r0, 8", "ADDI r8, r8, 8",
+        "NOP", "NOP", "NOP", "NOP",
+        "ADD r5, r5, r1", "XOR r6, r6, r2",
+        "NOP", "NOP",
+        "adjacent_end: NOP",
+        "LDI r12, 8", "NOP", "NOP",
+        "LOOP r12, ready_end",
+        "LD r7, r3, 0", "ADDI r3, r3, 4", "NOP", "NOP",
+        "LD r10, r3, 0", "ADDI r3, r3, 4", "NOP", "NOP",
+        "ADD r13, r13, r7", "NOP", "NOP", "NOP",
+        "ready_end: XOR r14, r14, r10",
+    ]
+    for register in (5, 6, 13, 14):
+        text += byte_rounds(register, f"r{register}")
+    return "\n".join(text + ["HALT"])
+
+
+def lockstep_adjacent(case, rng):
+    """Adjacent lockstep loads from bank 1 while the host writes other words of it, then
+    loads from the ready bank 2."""
+    passes = 64
+    case.say("adjacent lockstep loads from the bank that a strip segment writes")
+    case.write(CTRL, 2)
+    case.write(FMT_SHIFT, 0)
+    case.strip(sample_address(1, 0, 0), [rng.randrange(0, 0x10000) for _ in range(8 * passes)],
+               lanes4=True)
+    case.strip(sample_address(2, 0, 0), [rng.randrange(0, 0x10000) for _ in range(64)],
+               lanes4=True)
+    case.write(LB_COMMIT, 4)
+    case.program(0, adjacent_load_program(case.num_pe, passes, sample_address(1, 0, 0),
+                                          sample_address(2, 0, 0)))
+    case.start(case.all_pe)
+    case.ready_bound(READY_LOW_LOCKSTEP)
+    case.strip(sample_address(1, 256, 0), [rng.randrange(0, 0x10000) for _ in range(128)],
+               lanes4=True)
+    case.ready_bound(0)
+    case.wait_samples()
+    case.expect_halted()
+    case.read(PE_STATUS)
+    case.write(LB_FREE, 0xF)
+    case.sync()
+
+
+# Strip segment lengths beside the two-load loop
+HALT_STATUS_SEGMENTS = (10, 12, 15)
+
+
+def loaded_sender(element, num_pe):
+    """Send r1 and r3 as bytes, then pass on the words of the elements before this one."""
+    exit_bit = int(element == num_pe - 1)
+    return "\n".join(["LDI r15, 255"] + ["NOP"] * 7
+                     + send_word("r1", exit_bit) + send_word("r3", exit_bit)
+                     + forward(4 * element, exit_bit) + ["HALT"])
+
+
+def lockstep_halt_status(case, rng):
+    """Every element loops on two loads of one bank 0 word beside a short segment for other
+    words of bank 0, then halts, leaves lockstep and sends the loaded registers out."""
+    n = case.num_pe
+    case.write(CTRL, 2)
+    case.write(FMT_SHIFT, 0)
+    case.read(CTRL)
+    loaded = sample_address(0, 100, 0)
+    case.strip(loaded, [rng.randrange(0, 0x10000) for _ in range(4 * len(HALT_STATUS_SEGMENTS))],
+               lanes4=True)
+    address = sample_address(0, 0, 0)
+    for index, samples in enumerate(HALT_STATUS_SEGMENTS):
+        case.say(f"PE_HALT and LOCK_MODE after a {samples}-sample segment beside lockstep loads")
+        case.program(0, "LOOP r0, 2\nLD r1, r2, 0\nLD r3, r2, 0")
+        case.registers(7, {0: 0, 2: loaded + 4 * index})
+        case.chip.lock_budget = case.chip.lock_count + 1000
+        case.start(case.all_pe)
+        case.wait_core(100)
+        case.write(CTRL, 0)
+        case.read(CTRL)
+        case.ready_bound(READY_LOW_LOCKSTEP)
+        address = case.strip(address, [rng.randrange(0, 0x10000) for _ in range(samples)])
+        case.write(PE_HALT, case.all_pe)
+        case.wait_core(50)
+        case.read(PE_STATUS)
+        case.ready_bound(0)
+        case.chip.lock_budget = None
+        case.write(CTRL, 0)
+        case.read(CTRL)
+        case.read(IRQ_STATUS)
+        case.write(IRQ_STATUS, MODE_REFUSED)
+
+        # Send r1 and r3 from pipelined programs, which stop at a register still marked by a
+        # load that never returned.
+        for element in range(n):
+            case.program(element, loaded_sender(element, n))
+        case.start(case.all_pe)
+        case.wait_samples()
+        case.write(CTRL, 2)
+        case.read(CTRL)
+    case.write(LB_FREE, 0xF)
+    case.sync()
 
 
 def lockstep_shared_fill(case, rng):
