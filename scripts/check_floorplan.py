@@ -273,6 +273,19 @@ else:
     else:
         print(f"check_floorplan: note the element's scan chain is not yet stitched ({len(registers)} registers reached)")
 
+# Spare flops out of the chains, every other flop a scan flop
+# A spare flop's data and reset are tied low, so it holds no state until a change in the metal
+# layers wires it in, and it has no scan twin to stitch.
+flops = [inst for inst in cells if inst.getMaster().findMTerm("CLK") is not None
+         and inst.getMaster().findMTerm("GCLK") is None]
+spare_flops = [inst for inst in flops if clean(inst.getName()).startswith("spare_")]
+plain = [clean(inst.getName()) for inst in flops if inst.getMaster().findMTerm("SCD") is None and inst not in spare_flops]
+chained = [clean(inst.getName()) for inst in spare_flops if inst.getMaster().findMTerm("SCD") is not None]
+check(not plain and not chained,
+      f"{len(spare_flops)} spare flops left out of the scan chains, their data and reset tied low until a metal change "
+      f"wires them in" + (f"; flops without a scan twin {plain[:3]}" if plain else "")
+      + (f"; spare scan flops {chained[:3]}" if chained else ""))
+
 if failures:
     print(f"check_floorplan: FAIL, {len(failures)} of the targets missed")
     sys.exit(1)

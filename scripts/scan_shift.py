@@ -402,14 +402,27 @@ def chains_of(graph, start_ports, inner_length):
 
 
 def flops(module):
-    # Edge-triggered cells, scan or not
-    found = {"scan": 0, "plain": []}
+    # Edge-triggered cells, scan or not, with the spare cells' flops apart
+    found = {"scan": 0, "plain": [], "spare": [], "spare_scan": []}
     for inst, (master, pins) in module.instances.items():
+        spare = inst.startswith("spare_")
         if master.startswith("sg13g2_sdf"):
             found["scan"] += 1
+            if spare:
+                found["spare_scan"].append(inst)
         elif master.startswith("sg13g2_df"):
-            found["plain"].append(inst)
+            found["spare" if spare else "plain"].append(inst)
     return found
+
+
+def spare_item(found, level):
+    # Spare flops stay out of the chains: their data and reset are tied low, and they hold no state
+    # until a change in the metal layers wires them in
+    item(not found["spare_scan"],
+         f"{len(found['spare'])} spare flops of the {level} left out of the chains, since their data and reset are tied "
+         f"low until a metal change wires them in"
+         + (f": {', '.join(sorted(found['spare'])[:3])}{', ...' if len(found['spare']) > 3 else ''}" if found["spare"] else "")
+         + (f"; {len(found['spare_scan'])} spare scan flops found, such as {found['spare_scan'][0]}" if found["spare_scan"] else ""))
 
 
 def end_loads(graph, port):
@@ -446,6 +459,7 @@ if args.level == "pe":
         item(False, f"element chain: {problem}")
     item(bool(pe_flops["scan"]) and pe_length == pe_flops["scan"] and not pe_flops["plain"],
          f"element chain holds {pe_length} of {pe_flops['scan']} scan flops, {len(pe_flops['plain'])} flops have no scan twin")
+    spare_item(pe_flops, "element")
     stray = end_loads(pe_graph, "scan_out")
     item(not stray, "scan_out drives its port alone" + (f", it also drives {len(stray)} cell inputs such as "
                                                          f"{', '.join(stray[:3])}" if stray else ""))
@@ -466,6 +480,7 @@ if args.level == "top":
     item(covered == top_flops["scan"] and covered_elements == len(elements) and not top_flops["plain"],
          f"top chains hold {covered} of {top_flops['scan']} scan flops and {covered_elements} of {len(elements)} "
          f"elements, {len(top_flops['plain'])} flops of the top have no scan twin")
+    spare_item(top_flops, "top")
     for k in range(8):
         length, polarity, members = top_chains.get(f"host_data[{k}]", (0, False, []))
         registers = sum(1 for inst in members if modules["rodingite"].instances[inst][0] != "pe")

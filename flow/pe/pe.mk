@@ -8,6 +8,7 @@ PE_LOGS := $(PE_BUILD)/logs
 PE_UTILIZATION ?= 0.52
 PE_PLACE_DENSITY ?= 0.60
 PE_CAP_MARGIN ?= 20
+PE_SPARE_GROUPS ?= 9
 PE_SDC := constraints/pe.sdc
 
 PE_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PE_DESIGN))
@@ -92,11 +93,18 @@ $(PE_STAMPS)/4_1_global_place: $(PE_BUILD)/3_pdn.odb $(PE_SDC) flow/pe/global_pl
 $(PE_BUILD)/4_1_global_place.odb: $(PE_STAMPS)/4_1_global_place
 	$(call pe_stage,4_1_global_place,PE_MODE=flow PE_IN_ODB=$(PE_BUILD)/3_pdn.odb PE_OUT_ODB=$@ $(OPENROAD) flow/pe/global_place.tcl)
 
-$(PE_STAMPS)/4_2_scan_stitch: $(PE_BUILD)/4_1_global_place.odb flow/pe/scan_stitch.py FORCE
+# Spare cell groups along the data path
+$(PE_STAMPS)/4_1_1_spares: $(PE_BUILD)/4_1_global_place.odb flow/common/spares.py FORCE
+	@$(STAMP) --value "groups $(PE_SPARE_GROUPS)"
+
+$(PE_BUILD)/4_1_1_spares.odb: $(PE_STAMPS)/4_1_1_spares
+	$(call pe_stage,4_1_1_spares,$(OPENROAD_PYTHON) flow/common/spares.py --level pe --groups $(PE_SPARE_GROUPS) --report $(PE_REPORT_DIR)/4_1_1_spares.txt $(PE_BUILD)/4_1_global_place.odb $@)
+
+$(PE_STAMPS)/4_2_scan_stitch: $(PE_BUILD)/4_1_1_spares.odb flow/pe/scan_stitch.py FORCE
 	@$(STAMP)
 
 $(PE_BUILD)/4_2_scan_stitch.odb: $(PE_STAMPS)/4_2_scan_stitch
-	$(call pe_stage,4_2_scan_stitch,PE_IN_ODB=$(PE_BUILD)/4_1_global_place.odb PE_OUT_ODB=$@ $(OPENROAD_PYTHON) flow/pe/scan_stitch.py)
+	$(call pe_stage,4_2_scan_stitch,PE_IN_ODB=$(PE_BUILD)/4_1_1_spares.odb PE_OUT_ODB=$@ $(OPENROAD_PYTHON) flow/pe/scan_stitch.py)
 
 $(PE_STAMPS)/4_3_detail_place: $(PE_BUILD)/4_2_scan_stitch.odb $(PE_SDC) flow/pe/detail_place.tcl $(PE_TIMING_SCRIPTS) $(PE_TIMING_VIEWS) FORCE
 	@$(STAMP) --value "cap margin $(PE_CAP_MARGIN) threads $(THREADS)"

@@ -14,7 +14,9 @@ puts "place: [llength [get_cells -hierarchical *]] instances after buffer remova
 
 # Give every tied pin a tie cell of its own, placed beside it
 # Synthesis leaves one tie cell for the whole die, and the constant inputs (resets of flops
-# that have none, the SRAMs' A_DLY) then hang on a net across the die.
+# that have none, the SRAMs' A_DLY) then hang on a net across the die. The revision's own tie
+# cells are held first, since the repair would replace them by ties named after their loads.
+set_dont_touch [get_cells -quiet -hierarchical *u_revision*]
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 

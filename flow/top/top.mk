@@ -6,6 +6,7 @@ TOP_WORK := build/work-top-be
 TOP_STAMPS := $(TOP_WORK)/stamps
 TOP_LOGS := $(TOP_BUILD)/logs
 TOP_UTILIZATION ?= 0.52
+TOP_SPARE_GROUPS ?= 15
 TOP_SDC := constraints/rodingite.sdc
 TOP_SIGNOFF_OUT := build/signoff/rodingite
 
@@ -136,11 +137,24 @@ $(TOP_STAMPS)/4_1_global_place: $(TOP_BUILD)/3_pdn.odb $(TOP_SDC) flow/top/globa
 $(TOP_BUILD)/4_1_global_place.odb: $(TOP_STAMPS)/4_1_global_place
 	$(call top_stage,4_1_global_place,TOP_IN_ODB=$(TOP_BUILD)/3_pdn.odb TOP_OUT_ODB=$@ $(TOP_OPENROAD) flow/top/global_place.tcl)
 
-$(TOP_STAMPS)/4_2_scan_stitch: $(TOP_BUILD)/4_1_global_place.odb flow/top/scan_stitch.py $(wildcard $(TOP_PE_NETLIST)) FORCE
+# Spare cell groups by the logic regions, then the revision's tie cells by their readers
+$(TOP_STAMPS)/4_1_1_spares: $(TOP_BUILD)/4_1_global_place.odb flow/common/spares.py FORCE
+	@$(STAMP) --value "groups $(TOP_SPARE_GROUPS)"
+
+$(TOP_BUILD)/4_1_1_spares.odb: $(TOP_STAMPS)/4_1_1_spares
+	$(call top_stage,4_1_1_spares,$(TOP_OPENROAD_PYTHON) flow/common/spares.py --level top --groups $(TOP_SPARE_GROUPS) --report $(TOP_REPORT_DIR)/4_1_1_spares.txt $(TOP_BUILD)/4_1_global_place.odb $@)
+
+$(TOP_STAMPS)/4_1_2_revision: $(TOP_BUILD)/4_1_1_spares.odb flow/top/revision.py FORCE
+	@$(STAMP)
+
+$(TOP_BUILD)/4_1_2_revision.odb: $(TOP_STAMPS)/4_1_2_revision
+	$(call top_stage,4_1_2_revision,TOP_IN_ODB=$(TOP_BUILD)/4_1_1_spares.odb TOP_OUT_ODB=$@ $(TOP_OPENROAD_PYTHON) flow/top/revision.py)
+
+$(TOP_STAMPS)/4_2_scan_stitch: $(TOP_BUILD)/4_1_2_revision.odb flow/top/scan_stitch.py $(wildcard $(TOP_PE_NETLIST)) FORCE
 	@$(STAMP)
 
 $(TOP_BUILD)/4_2_scan_stitch.odb: $(TOP_STAMPS)/4_2_scan_stitch
-	$(call top_stage,4_2_scan_stitch,TOP_PE_NETLIST=$(TOP_PE_NETLIST) TOP_IN_ODB=$(TOP_BUILD)/4_1_global_place.odb TOP_OUT_ODB=$@ $(TOP_OPENROAD_PYTHON) flow/top/scan_stitch.py)
+	$(call top_stage,4_2_scan_stitch,TOP_PE_NETLIST=$(TOP_PE_NETLIST) TOP_IN_ODB=$(TOP_BUILD)/4_1_2_revision.odb TOP_OUT_ODB=$@ $(TOP_OPENROAD_PYTHON) flow/top/scan_stitch.py)
 
 $(TOP_STAMPS)/4_3_detail_place: $(TOP_BUILD)/4_2_scan_stitch.odb $(TOP_SDC) flow/top/detail_place.tcl flow/top/top.tcl \
   $(TOP_LIBS_SLOW) FORCE
