@@ -170,18 +170,22 @@ $(PE_BUILD)/6_2_global_route.odb: $(PE_BE_STAMPS)/6_2_global_route
 	$(call pe_stage,6_2_global_route,PE_MODE=flow PE_IN_ODB=$(PE_BUILD)/6_1_diodes.odb PE_OUT_ODB=$@ $(OPENROAD) flow/pe/global_route.tcl)
 
 # Detailed routing
-$(PE_BE_STAMPS)/6_3_detail_route: $(PE_BUILD)/6_2_global_route.odb flow/pe/detail_route.tcl flow/common/kit.tcl FORCE
+$(PE_BE_STAMPS)/6_3_detail_route: $(PE_BUILD)/6_2_global_route.odb flow/pe/detail_route.tcl flow/common/kit.tcl \
+  flow/common/decap.tcl FORCE
 	@$(STAMP) --value "threads $(THREADS)"
 
 $(PE_BUILD)/6_3_detail_route.odb: $(PE_BE_STAMPS)/6_3_detail_route
 	$(call pe_stage,6_3_detail_route,PE_IN_ODB=$(PE_BUILD)/6_2_global_route.odb PE_OUT_ODB=$@ $(OPENROAD) flow/pe/detail_route.tcl)
 
-# Fill and the final database
-$(PE_BE_STAMPS)/6_4_fill: $(PE_BUILD)/6_3_detail_route.odb flow/pe/fill.tcl flow/common/kit.tcl FORCE
+# Fill and the final database, with its cells counted by kind
+$(PE_BE_STAMPS)/6_4_fill: $(PE_BUILD)/6_3_detail_route.odb flow/pe/fill.tcl flow/common/kit.tcl flow/common/decap.tcl \
+  flow/common/cell_count.py FORCE
 	@$(STAMP)
 
 $(PE_BUILD)/6_final.odb $(PE_BUILD)/6_final.def &: $(PE_BE_STAMPS)/6_4_fill
 	$(call pe_stage,6_4_fill,PE_IN_ODB=$(PE_BUILD)/6_3_detail_route.odb PE_OUT_ODB=$(PE_BUILD)/6_final.odb PE_OUT_DEF=$(PE_BUILD)/6_final.def $(OPENROAD) flow/pe/fill.tcl)
+	$(OPENROAD_PYTHON) flow/common/cell_count.py --odb --liberty $(PE_CELL_LIB_TYP) --report $(PE_REPORT_DIR)/6_4_fill.txt \
+	  $(PE_BUILD)/6_final.odb
 
 # Routed timing, one session for each mode and corner
 $(PE_BE_STAMPS)/6_final_%: $(PE_BUILD)/6_final.odb $(PE_SDC) flow/pe/final_report.tcl $(PE_TIMING_SCRIPTS) $(PE_TIMING_VIEWS) FORCE

@@ -482,6 +482,7 @@ foreach inst [$block getInsts] {
 # without wire, and it read +0.051 ns before routing and -0.758 ns after. Hold needs delay
 # cells, whose new nets are timed on the extraction after routing.
 step "repairing $repair in $mode at the $corner corner"
+set decaps [note_decap]
 remove_fillers
 global_route -start_incremental
 if {$repair eq "electrical"} {
@@ -560,8 +561,11 @@ puts $report [format "eco cells %d nets %d" $touched_cells [dict size $touched_n
 close $report
 
 # Route the touched nets, with antenna rounds, and fill the rows again
+# The decap cells return to their places where no new or moved cell stands, and plain fill
+# takes the rest.
 step "routing the touched nets"
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+restore_decap $decaps
+filler_placement $::fill_cells
 global_connect
 # Route every signal net again from its guide if a pin is left without access
 # The router can stop on a pin without access point (DRT-1231) on nets that the repair did

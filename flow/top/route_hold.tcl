@@ -1,6 +1,7 @@
 # Top hold repair at global route
 
 source flow/top/top.tcl
+source flow/common/decap.tcl
 set mode $::env(TOP_MODE)
 set corner $::env(TOP_CORNER)
 set stage $::env(TOP_STAGE)
@@ -51,9 +52,11 @@ if {$::env(TOP_FILL)} {
   step "repairing antennas"
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
 
-  # Plain fill cells only, because decap cells beside some cells break the kit's Metal1 rules
-  step "placing fill cells"
-  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  # Place decap cells near the logic ahead of detailed routing, so that the router keeps its
+  # Metal1 off their supply shapes, and plain fill cells in the rest of the rows
+  step "placing decap and fill cells"
+  place_decap 6.0
+  filler_placement $::fill_cells
   global_connect
 }
 check_placement

@@ -1,8 +1,11 @@
 # Top detailed routing steps: routing with antenna rounds, and extraction
 
+source flow/common/decap.tcl
+
 # Route in detail, then repair the antennas that the routed wires show and route the changed
 # nets again, for at most three rounds
-# The fill cells make way for the diodes and return after them. Returns the violations left.
+# The decap and fill cells make way for the diodes, the decap cells return to their places where
+# no diode stands, and plain fill takes the rest. Returns the violations left.
 proc route_with_antennas {name} {
   set drc_report $::env(TOP_REPORT_DIR)/${name}_drc.rpt
   set antenna_report $::env(TOP_REPORT_DIR)/${name}_antenna.rpt
@@ -10,9 +13,11 @@ proc route_with_antennas {name} {
   detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
   set violations [check_antennas -report_file $antenna_report]
   for {set round 0} {$violations > 0 && $round < 3} {incr round} {
+    set decaps [note_decap]
     remove_fillers
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
-    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    restore_decap $decaps
+    filler_placement $::fill_cells
     detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
     set violations [check_antennas -report_file $antenna_report]
   }

@@ -28,6 +28,7 @@ LB_SRAM_LIB_FAST := $(KIT_SRAM_DIR)/lib/$(LB_SRAM)_fast_1p32V_m55C.lib
 TOP_LIB_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 TOP_CELL_LIB_SLOW := $(TOP_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib
 TOP_CELL_LIB_FAST := $(TOP_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib
+TOP_CELL_LIB_TYP := $(TOP_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib
 AFE_LEF := views/cis_afe/cis_afe.lef
 AFE_LIB_SLOW := views/cis_afe/cis_afe_slow.lib
 AFE_LIB_FAST := views/cis_afe/cis_afe_fast.lib
@@ -211,7 +212,8 @@ $(TOP_BUILD)/6_1_global_route.odb: $(TOP_STAMPS)/6_1_global_route
 # fill cells in the last
 # $(1) stage, $(2) input, $(3) output, $(4) mode, $(5) corner, $(6) 1 to place fill cells
 define top_route_hold
-$(TOP_STAMPS)/$(1): $(2) $(TOP_SDC) flow/top/route_hold.tcl flow/top/top.tcl $(TOP_LIBS_SLOW) $(TOP_LIBS_FAST) FORCE
+$(TOP_STAMPS)/$(1): $(2) $(TOP_SDC) flow/top/route_hold.tcl flow/top/top.tcl flow/common/decap.tcl $(TOP_LIBS_SLOW) \
+  $(TOP_LIBS_FAST) FORCE
 	@$$(STAMP) --value "threads $(TOP_THREADS)"
 
 $(3): $(TOP_STAMPS)/$(1)
@@ -223,7 +225,7 @@ $(eval $(call top_route_hold,6_1_3_hold_func,$(TOP_BUILD)/6_1_2_hold_shift_slow.
 $(eval $(call top_route_hold,6_1_4_hold_shift,$(TOP_BUILD)/6_1_3_hold_func.odb,$(TOP_BUILD)/6_1_route.odb,shift,fast,1))
 
 $(TOP_STAMPS)/6_2_detail_route: $(TOP_BUILD)/6_1_route.odb $(TOP_SDC) flow/top/detail_route.tcl flow/top/routing.tcl flow/top/top.tcl \
-  $(TOP_LIBS_SLOW) $(TOP_LIBS_FAST) $(TOP_PE_CLOCK) FORCE
+  flow/common/decap.tcl $(TOP_LIBS_SLOW) $(TOP_LIBS_FAST) $(TOP_PE_CLOCK) FORCE
 	@$(STAMP) --value "threads $(TOP_THREADS)"
 
 $(TOP_BUILD)/6_2_detail_route.odb: $(TOP_STAMPS)/6_2_detail_route
@@ -241,7 +243,7 @@ $(TOP_BUILD)/6_2_detail_route.odb: $(TOP_STAMPS)/6_2_detail_route
 # $(6) the electrical rounds' margin as a fraction of each limit
 define top_eco
 $(TOP_STAMPS)/$(1): $(TOP_BUILD)/$(2).odb $(TOP_SDC) flow/top/eco.tcl flow/top/supplies.tcl flow/top/routing.tcl \
-  flow/top/top.tcl $(TOP_LIBS_SLOW) $(TOP_LIBS_FAST) $(TOP_PE_CLOCK) FORCE
+  flow/common/decap.tcl flow/top/top.tcl $(TOP_LIBS_SLOW) $(TOP_LIBS_FAST) $(TOP_PE_CLOCK) FORCE
 	@$$(STAMP) --value "threads $(TOP_THREADS) margin $(6)"
 
 $(TOP_BUILD)/$(1).odb: $(TOP_STAMPS)/$(1)
@@ -271,12 +273,14 @@ $(TOP_WORK)/6_3_trim_fill.odb: $(TOP_STAMPS)/6_3_trim_fill
 # A bond pad's pin is covered by its own obstruction on every layer, so the router cannot reach
 # it, and the pad net needs no wire to it: the bond pad abuts the pad's bond pin. Placed with the
 # floorplan, the bond pads left global routing 306 gcells over capacity and it stopped (GRT-0232).
-$(TOP_STAMPS)/6_3_1_bond_pads: $(TOP_WORK)/6_3_trim_fill.odb flow/top/bond_pads.py FORCE
+$(TOP_STAMPS)/6_3_1_bond_pads: $(TOP_WORK)/6_3_trim_fill.odb flow/top/bond_pads.py flow/common/cell_count.py FORCE
 	@$(STAMP)
 
 $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_FINAL_SPEFS) &: $(TOP_STAMPS)/6_3_1_bond_pads
 	$(call top_stage,6_3_1_bond_pads,TOP_IN_ODB=$(TOP_WORK)/6_3_trim_fill.odb TOP_OUT_ODB=$(TOP_BUILD)/6_final.odb TOP_OUT_DEF=$(TOP_BUILD)/6_final.def $(TOP_OPENROAD_PYTHON) flow/top/bond_pads.py)
 	for corner in slow typ fast; do cp $(TOP_WORK)/$(TOP_ECO_LAST)_$$corner.spef $(TOP_BUILD)/6_final_$$corner.spef; done
+	$(TOP_OPENROAD_PYTHON) flow/common/cell_count.py --odb --liberty $(TOP_CELL_LIB_TYP) --report $(TOP_REPORT_DIR)/6_final_cells.txt \
+	  $(TOP_BUILD)/6_final.odb
 
 # Routed timing in each mode at each corner, on the extracted parasitics
 TOP_TIMING_REPORTS := $(foreach mode,func shift,$(foreach corner,slow fast,$(TOP_REPORT_DIR)/6_4_timing_$(mode)_$(corner).txt))

@@ -7,8 +7,8 @@ import os
 import odb
 import openroad
 
-# Fill cells stay within this distance of a logic cell, enough to close every gap between
-# neighbours in a row
+# Fill and decap cells stay within this distance of a logic cell, enough to close every gap
+# between neighbours in a row
 reach_um = float(os.environ.get("TOP_FILL_REACH_UM", "6"))
 
 tech = openroad.Tech()
@@ -18,9 +18,10 @@ block = design.getBlock()
 dbu = block.getDbUnitsPerMicron()
 reach = int(reach_um * dbu)
 
-# Collect each row's logic cells and fill cells
+# Collect each row's logic cells, and its fill and decap cells
 # The open rows between blocks of logic are left empty for the chip's Activ fill, which the
-# density rules need and which may not cover a cell.
+# density rules need and which may not cover a cell. Decap cells count with the fill, so that
+# only the logic keeps them, and those by the logic stay for its supply.
 logic = collections.defaultdict(list)
 fills = []
 for inst in block.getInsts():
@@ -30,7 +31,7 @@ for inst in block.getInsts():
     if master.isBlock() or master.getName().startswith("sg13g2_IOPad") or master.getType().startswith("PAD"):
         continue
     box = inst.getBBox()
-    if master.getName().startswith("sg13g2_fill_"):
+    if master.getName().startswith(("sg13g2_fill_", "sg13g2_decap_")):
         fills.append(inst)
     else:
         logic[box.yMin()].append((box.xMin(), box.xMax()))
@@ -124,12 +125,15 @@ else:
 print(f"trim_fill: {mended} well corners closed by keeping fill")
 
 removed = 0
+removed_decaps = 0
 for row in chosen.values():
     for run in row:
         for inst in run:
+            removed_decaps += inst.getMaster().getName().startswith("sg13g2_decap_")
             odb.dbInst_destroy(inst)
             removed += 1
-print(f"trim_fill: kept {len(fills) - removed} fill cells within {reach_um:.0f} um of logic, removed {removed}")
+print(f"trim_fill: kept {len(fills) - removed} fill and decap cells within {reach_um:.0f} um of logic, removed {removed}, "
+      f"{removed_decaps} of them decap")
 
 design.writeDb(os.environ["TOP_OUT_ODB"])
 design.evalTclString(f"write_def {os.environ['TOP_OUT_DEF']}")
