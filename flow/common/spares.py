@@ -36,13 +36,14 @@ def note(text):
 # Logic regions by instance name
 # Each region names its units, the gate that its groups carry besides the fixed mix (an AND-OR
 # for control logic, a multiplexer for data paths) and its least number of groups. The line
-# buffers' region holds at least four groups with an AND-OR, one for each bank's grant. The
-# test and reset region has few registers of its own, so it is found by its pads instead.
+# buffers' region holds at least four groups with an AND-OR, one for each bank's grant, and the
+# formatter, the top's largest data path, at least two. The test and reset region has few
+# registers of its own, so it is found by its pads instead.
 if args.level == "top":
     regions = [
         ("host", r"^u_core\.(u_host_port|u_host_fifo|u_cfg)\.", "sg13g2_a21oi_1", 1),
         ("line buffers", r"^u_core\.(u_lb_arbiter|u_lb_xbar|gen_bank\[\d+\])\.", "sg13g2_a21oi_1", 4),
-        ("formatter", r"^u_core\.u_formatter\.", "sg13g2_mux2_1", 1),
+        ("formatter", r"^u_core\.u_formatter\.", "sg13g2_mux2_1", 2),
         ("afe_if", r"^u_core\.u_afe_if\.", "sg13g2_a21oi_1", 1),
         ("test and reset", r"^u_pad_(rst_n|scan_en|test_mode)$", "sg13g2_a21oi_1", 1),
     ]
@@ -91,36 +92,46 @@ for name, pattern, _, _ in regions:
         raise SystemExit(f"spares: no instance found for region {name} ({pattern})")
     note(f"region {name}: {len(points[name])} points from {len(found)} instances")
 
-# Share the groups: every region its least number, the rest by register count
-least = sum(minimum for _, _, _, minimum in regions)
-if args.groups < least:
-    raise SystemExit(f"spares: {args.groups} groups are fewer than the regions need ({least})")
-shares = {name: minimum for name, _, _, minimum in regions}
-weights = {name: len(points[name]) for name, _, _, _ in regions if name != "test and reset"}
-extra = args.groups - least
-exact = {name: extra * weight / sum(weights.values()) for name, weight in weights.items()}
-for name in exact:
-    shares[name] += int(exact[name])
-left = args.groups - sum(shares.values())
-for name in sorted(exact, key=lambda name: exact[name] - int(exact[name]), reverse=True)[:left]:
-    shares[name] += 1
+def nearest_sets(region_points, centres):
+    members = {index: [] for index in range(len(centres))}
+    for point in region_points:
+        members[min(range(len(centres)), key=lambda index: distance(point, centres[index]))].append(point)
+    return [members[index] or [centres[index]] for index in range(len(centres))]
+
+
+def reach(region_points, centres):
+    return max(min(distance(point, centre) for centre in centres) for point in region_points)
 
 
 def spread(region_points, count):
-    # Farthest-point centres, each then moved to the median of the points nearest it
+    # Farthest-point centres, each moved to the median of the points nearest it, then to the
+    # middle of their span while that brings the farthest point nearer
     start = (sorted(p[0] for p in region_points)[len(region_points) // 2],
              sorted(p[1] for p in region_points)[len(region_points) // 2])
     centres = [min(region_points, key=lambda p: distance(p, start))]
     while len(centres) < count:
         centres.append(max(region_points, key=lambda p: min(distance(p, c) for c in centres)))
-    members = {index: [] for index in range(count)}
-    for point in region_points:
-        members[min(range(count), key=lambda index: distance(point, centres[index]))].append(point)
-    moved = []
-    for index in range(count):
-        near = members[index] or [centres[index]]
-        moved.append((sorted(p[0] for p in near)[len(near) // 2], sorted(p[1] for p in near)[len(near) // 2]))
-    return moved
+    centres = [(sorted(p[0] for p in near)[len(near) // 2], sorted(p[1] for p in near)[len(near) // 2])
+               for near in nearest_sets(region_points, centres)]
+    for _ in range(20):
+        moved = [((min(p[0] for p in near) + max(p[0] for p in near)) // 2,
+                  (min(p[1] for p in near) + max(p[1] for p in near)) // 2)
+                 for near in nearest_sets(region_points, centres)]
+        if reach(region_points, moved) >= reach(region_points, centres):
+            break
+        centres = moved
+    return centres
+
+
+# Share the groups: every region its least number, and each further group to the region whose
+# farthest point lies farthest from its groups
+least = sum(minimum for _, _, _, minimum in regions)
+if args.groups < least:
+    raise SystemExit(f"spares: {args.groups} groups are fewer than the regions need ({least})")
+shares = {name: minimum for name, _, _, minimum in regions}
+for _ in range(args.groups - least):
+    widest = max(shares, key=lambda name: reach(points[name], spread(points[name], shares[name])))
+    shares[widest] += 1
 
 
 # Find a free stretch of two neighbouring rows near each centre
@@ -240,9 +251,11 @@ for register in registers:
     region, prefix, spot = min(groups, key=lambda group: distance(here, group[2]))
     farthest.append((distance(here, spot), clean(register.getName()), prefix))
 farthest.sort(reverse=True)
+spots = [spot for _, _, spot in groups]
 for name, _, _, _ in regions:
     own = [prefix for region, prefix, _ in groups if region == name]
-    note(f"region {name}: {len(own)} groups, {len(own) * (len(tie_row) + len(gate_row))} cells: {', '.join(own)}")
+    note(f"region {name}: {len(own)} groups, {len(own) * (len(tie_row) + len(gate_row))} cells, farthest point "
+         f"{reach(points[name], spots) / dbu:.0f} um from a group: {', '.join(own)}")
 for length, register, prefix in farthest[:3]:
     note(f"farthest register {register}, {length / dbu:.0f} um from {prefix}")
 note(f"farthest distance from a register to its nearest group {farthest[0][0] / dbu:.0f} um "
