@@ -8,6 +8,7 @@ PE_LOGS := $(PE_BUILD)/logs
 PE_UTILIZATION ?= 0.52
 PE_PLACE_DENSITY ?= 0.60
 PE_CAP_MARGIN ?= 20
+PE_SPARE_GROUPS ?= 9
 PE_SDC := constraints/pe.sdc
 
 PE_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PE_DESIGN))
@@ -92,11 +93,18 @@ $(PE_STAMPS)/4_1_global_place: $(PE_BUILD)/3_pdn.odb $(PE_SDC) flow/pe/global_pl
 $(PE_BUILD)/4_1_global_place.odb: $(PE_STAMPS)/4_1_global_place
 	$(call pe_stage,4_1_global_place,PE_MODE=flow PE_IN_ODB=$(PE_BUILD)/3_pdn.odb PE_OUT_ODB=$@ $(OPENROAD) flow/pe/global_place.tcl)
 
-$(PE_STAMPS)/4_2_scan_stitch: $(PE_BUILD)/4_1_global_place.odb flow/pe/scan_stitch.py FORCE
+# Spare cell groups along the data path
+$(PE_STAMPS)/4_1_1_spares: $(PE_BUILD)/4_1_global_place.odb flow/common/spares.py FORCE
+	@$(STAMP) --value "groups $(PE_SPARE_GROUPS)"
+
+$(PE_BUILD)/4_1_1_spares.odb: $(PE_STAMPS)/4_1_1_spares
+	$(call pe_stage,4_1_1_spares,$(OPENROAD_PYTHON) flow/common/spares.py --level pe --groups $(PE_SPARE_GROUPS) --report $(PE_REPORT_DIR)/4_1_1_spares.txt $(PE_BUILD)/4_1_global_place.odb $@)
+
+$(PE_STAMPS)/4_2_scan_stitch: $(PE_BUILD)/4_1_1_spares.odb flow/pe/scan_stitch.py FORCE
 	@$(STAMP)
 
 $(PE_BUILD)/4_2_scan_stitch.odb: $(PE_STAMPS)/4_2_scan_stitch
-	$(call pe_stage,4_2_scan_stitch,PE_IN_ODB=$(PE_BUILD)/4_1_global_place.odb PE_OUT_ODB=$@ $(OPENROAD_PYTHON) flow/pe/scan_stitch.py)
+	$(call pe_stage,4_2_scan_stitch,PE_IN_ODB=$(PE_BUILD)/4_1_1_spares.odb PE_OUT_ODB=$@ $(OPENROAD_PYTHON) flow/pe/scan_stitch.py)
 
 $(PE_STAMPS)/4_3_detail_place: $(PE_BUILD)/4_2_scan_stitch.odb $(PE_SDC) flow/pe/detail_place.tcl $(PE_TIMING_SCRIPTS) $(PE_TIMING_VIEWS) FORCE
 	@$(STAMP) --value "cap margin $(PE_CAP_MARGIN) threads $(THREADS)"
@@ -162,18 +170,22 @@ $(PE_BUILD)/6_2_global_route.odb: $(PE_BE_STAMPS)/6_2_global_route
 	$(call pe_stage,6_2_global_route,PE_MODE=flow PE_IN_ODB=$(PE_BUILD)/6_1_diodes.odb PE_OUT_ODB=$@ $(OPENROAD) flow/pe/global_route.tcl)
 
 # Detailed routing
-$(PE_BE_STAMPS)/6_3_detail_route: $(PE_BUILD)/6_2_global_route.odb flow/pe/detail_route.tcl flow/common/kit.tcl FORCE
+$(PE_BE_STAMPS)/6_3_detail_route: $(PE_BUILD)/6_2_global_route.odb flow/pe/detail_route.tcl flow/common/kit.tcl \
+  flow/common/decap.tcl FORCE
 	@$(STAMP) --value "threads $(THREADS)"
 
 $(PE_BUILD)/6_3_detail_route.odb: $(PE_BE_STAMPS)/6_3_detail_route
 	$(call pe_stage,6_3_detail_route,PE_IN_ODB=$(PE_BUILD)/6_2_global_route.odb PE_OUT_ODB=$@ $(OPENROAD) flow/pe/detail_route.tcl)
 
-# Fill and the final database
-$(PE_BE_STAMPS)/6_4_fill: $(PE_BUILD)/6_3_detail_route.odb flow/pe/fill.tcl flow/common/kit.tcl FORCE
+# Fill and the final database, with its cells counted by kind
+$(PE_BE_STAMPS)/6_4_fill: $(PE_BUILD)/6_3_detail_route.odb flow/pe/fill.tcl flow/common/kit.tcl flow/common/decap.tcl \
+  flow/common/cell_count.py FORCE
 	@$(STAMP)
 
 $(PE_BUILD)/6_final.odb $(PE_BUILD)/6_final.def &: $(PE_BE_STAMPS)/6_4_fill
 	$(call pe_stage,6_4_fill,PE_IN_ODB=$(PE_BUILD)/6_3_detail_route.odb PE_OUT_ODB=$(PE_BUILD)/6_final.odb PE_OUT_DEF=$(PE_BUILD)/6_final.def $(OPENROAD) flow/pe/fill.tcl)
+	$(OPENROAD_PYTHON) flow/common/cell_count.py --odb --liberty $(PE_CELL_LIB_TYP) --report $(PE_REPORT_DIR)/6_4_fill.txt \
+	  $(PE_BUILD)/6_final.odb
 
 # Routed timing, one session for each mode and corner
 $(PE_BE_STAMPS)/6_final_%: $(PE_BUILD)/6_final.odb $(PE_SDC) flow/pe/final_report.tcl $(PE_TIMING_SCRIPTS) $(PE_TIMING_VIEWS) FORCE
