@@ -387,6 +387,34 @@ its ``VDD`` and ``VSS`` bars and is part of the top's figure. The specification 
 AFE's own core wiring no share.
 
 
+Changes in the metal layers
+---------------------------
+
+Both levels carry spare cells for a later fix that changes only the metal layers, and the
+revision byte of ``ID`` can be changed the same way. The specification (Spare cells) derives
+their count and mix.
+
+Spare cells stand in groups of ten named ``spare_REGION_N_ROLE``: two inverters, a NAND2, a
+NOR2, an AND-OR (``sg13g2_a21oi_1``) in control logic or a multiplexer (``sg13g2_mux2_1``) in
+data paths, buffers of two strengths, a flop with reset (``sg13g2_dfrbp_1``) and one tie cell
+of each value. Every input is tied to the group's own tie cells. The gates and ties are held
+(dont_touch). The flop is clocked from its level's clock, with its data and reset held low, and
+is in no scan chain. The top's groups stand by the host port and registers, round the line
+buffers, by the formatter, by the AFE interface outside the AFE's keep-out and by the test and
+reset pads; the element's stand along its data path. Each level's run writes the groups'
+places and the farthest register from its nearest group into ``4_1_1_spares.txt`` beside its
+reports.
+
+To use a spare cell, you cut its input from the tie net, join its pins to the nets of the fix,
+and route those nets again. A spare flop is taken off its level's clock only where the fix
+needs another clock.
+
+Bits 15:8 of ``ID`` come from eight tie cells, ``u_core.u_cfg.u_revision.gen_bit[k].gen_high.u_tie``
+or ``gen_low.u_tie`` for bit 8 + k, each placed beside the readback register that takes its bit
+(``u_core.u_cfg.rb_data[8 + k]_reg``). A held tie cell of the other value,
+``spare_revision_k`` with its output open, stands beside each. To set a new revision, you move
+a bit's net from its tie cell to the one beside it. The release sets 0x02.
+
 Hand-off views
 --------------
 
