@@ -46,6 +46,16 @@ proc place_decap {reach_um} {
     }
   }
   puts "decap: [expr {[llength $decaps] - $removed}] decap cells within $reach_um um of logic, $removed farther removed"
+  refresh_rows
+}
+
+# Check the placement, so that the next filler placement sees what the database alone changed
+# The filler placement reads the rows only once a session, and filled over the decap cells that
+# were put back after it (10,432 overlaps on the element). The check reads them afresh and moves
+# nothing, where a legalization with the fill in place stopped on fill cells inside the top's
+# regions (DPL-0036).
+proc refresh_rows {} {
+  check_placement
 }
 
 # Note each decap cell's name, master, place and orientation
@@ -93,4 +103,5 @@ proc restore_decap {decaps} {
     incr restored
   }
   puts "decap: $restored of [llength $decaps] decap cells back in their places"
+  refresh_rows
 }
