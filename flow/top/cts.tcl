@@ -208,6 +208,11 @@ proc hang {iterm probes desired {radius 1600.0}} {
       set offset [expr {$reached - [arrival $pin_name]}]
     }
   }
+  # A pin with no tree net in reach stays on its own net: the leaf of the spare flop by the
+  # south pads had none within 400 um (first run with spare cells)
+  if {![llength $best]} {
+    return [list Inf [$iterm getNet] 0.0]
+  }
   $iterm connect [lindex $best 1]
   return $best
 }
