@@ -41,21 +41,27 @@ cell_area = sum(um(i.getMaster().getWidth()) * um(i.getMaster().getHeight())
                 for i in block.getInsts() if not i.getMaster().isBlock())
 sram_area = sram_w * sram_h
 
-# Size the core from the utilization, near the planned 10:9 outline
-# The die adds a margin of two rows round the core, so that the edge pins have room.
+# Size the core from the utilization, near the planned 10:9 outline, or take a given size
+# The die adds a margin of two rows round the core, so that the edge pins have room. A given
+# size holds the outline that the top is planned around: the release 1.3 netlist, 212 um2 larger,
+# would have widened the core by one site and the die past its goal.
 utilization = float(os.environ.get("PE_UTILIZATION", "0.52"))
 aspect = 10.0 / 9.0
 margin_um = 7.68
 sram_halo_um = 10.0
-core_area = (cell_area + sram_area) / utilization
-core_w = max(math.sqrt(core_area * aspect), sram_w + 2 * sram_halo_um)
-core_w = snap(core_w, site_w)
-core_h = snap(core_area / core_w, row_h)
+if os.environ.get("PE_CORE_UM"):
+    core_w, core_h = (float(value) for value in os.environ["PE_CORE_UM"].split())
+else:
+    core_area = (cell_area + sram_area) / utilization
+    core_w = max(math.sqrt(core_area * aspect), sram_w + 2 * sram_halo_um)
+    core_w = snap(core_w, site_w)
+    core_h = snap(core_area / core_w, row_h)
 core_x = snap(margin_um, site_w)
 core_y = snap(margin_um, row_h)
 die_w = core_w + 2 * core_x
 die_h = core_h + 2 * core_y
-print(f"floorplan: cells {cell_area:.0f} um2, SRAM {sram_area:.0f} um2, core {core_w:.2f} x {core_h:.2f} um")
+print(f"floorplan: cells {cell_area:.0f} um2, SRAM {sram_area:.0f} um2, core {core_w:.2f} x {core_h:.2f} um, "
+      f"utilization {100.0 * (cell_area + sram_area) / (core_w * core_h):.1f}%")
 
 # Make the die and rows
 design.evalTclString(

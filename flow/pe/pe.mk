@@ -6,6 +6,9 @@ PE_WORK := build/work-pe-flow
 PE_STAMPS := $(PE_WORK)/stamps
 PE_LOGS := $(PE_BUILD)/logs
 PE_UTILIZATION ?= 0.52
+# Core held at its size at RTL freeze, the outline that the top is planned around; left empty,
+# the core follows from the utilization
+PE_CORE_UM ?= 524.16 472.50
 PE_PLACE_DENSITY ?= 0.60
 PE_CAP_MARGIN ?= 20
 PE_SPARE_GROUPS ?= 9
@@ -26,7 +29,7 @@ PE_KIT_VIEWS := $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(PE_CELL_LIB_SLOW) $(UCODE_SRAM
 
 export PE_TOP := pe
 export PE_REPORT_DIR := $(PE_BUILD)/reports
-export PE_SDC PE_UTILIZATION PE_PLACE_DENSITY PE_CAP_MARGIN
+export PE_SDC PE_UTILIZATION PE_CORE_UM PE_PLACE_DENSITY PE_CAP_MARGIN
 
 STAMP = python3 flow/common/stamp.py $@ $(filter-out FORCE,$^)
 OPENROAD = openroad -no_init -exit -threads $(THREADS)
@@ -62,7 +65,7 @@ $(PE_BUILD)/1_synth.v: $(PE_STAMPS)/1_synth
 
 # Floorplan, scan flops and pins
 $(PE_STAMPS)/2_1_floorplan: $(PE_BUILD)/1_synth.v flow/pe/floorplan.py $(PE_KIT_VIEWS) FORCE
-	@$(STAMP) --value "utilization $(PE_UTILIZATION)"
+	@$(STAMP) --value "utilization $(PE_UTILIZATION) core $(PE_CORE_UM)"
 
 $(PE_BUILD)/2_1_floorplan.odb: $(PE_STAMPS)/2_1_floorplan
 	$(call pe_stage,2_1_floorplan,PE_SYNTH_NETLIST=$(PE_BUILD)/1_synth.v PE_OUT_ODB=$@ $(OPENROAD_PYTHON) flow/pe/floorplan.py)
