@@ -209,7 +209,7 @@ proc hang {iterm probes desired {radius 1600.0}} {
     }
   }
   # A pin with no tree net in reach stays on its own net: the leaf of the spare flop by the
-  # south pads had none within 400 um (first run with spare cells)
+  # south pads had none within 400 um (top-run-20)
   if {![llength $best]} {
     return [list Inf [$iterm getNet] 0.0]
   }

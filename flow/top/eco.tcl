@@ -65,8 +65,11 @@ proc electrical_violators {margin} {
       dict lappend found $section $pin
     }
   }
+  # The full report can mark a pin a hair over its limit as violated where the timer's count
+  # leaves it out (a bank read register at 0.30017 pF against 0.3 pF, top-run-21), so only fewer
+  # marked pins than counted show unread lines
   foreach {section total} [list max_capacitance [sta::max_capacitance_violation_count] max_slew [sta::max_slew_violation_count]] {
-    if {[dict get $violated $section] != $total} {
+    if {[dict get $violated $section] < $total} {
       error "eco: [dict get $violated $section] $section pins read over their limit against $total counted"
     }
     if {[dict get $lines $section] >= $count && [dict get $last_within $section]} {
