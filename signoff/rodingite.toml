@@ -4,6 +4,8 @@ patience = 4
 
 [vars]
 pe_views = "build/pe/views"
+# The element's own sign-off, which levels reads; -D pe_report=... names a run written elsewhere
+pe_report = "build/signoff/pe/report.json"
 
 [files]
 synth = "build/rodingite/1_synth.v"
@@ -33,6 +35,7 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 name = "pe"
 lef = "$pe_views/pe.lef"
 gds = "build/pe/6_final.gds"
+report = "$pe_report"
 lib = { slow = "$pe_views/pe_slow_1p08V_125C.lib", typical = "$pe_views/pe_typ_1p20V_25C.lib", fast = "$pe_views/pe_fast_1p32V_m40C.lib" }
 
 [[macro]]
