@@ -537,6 +537,211 @@ Each buffer is sized with the group's routed wire and keeps its registers' clock
 the limit is 150 ps. That leaves 0.2 ns of the 0.6 ns limit for what the setup and hold rounds and the final
 extraction move.
 
+Spare cells
+-----------
+
+Spare cells let you make a later fix by a change of the metal layers alone. They stand in
+groups of ten, which a stage of their own places at each level right after global placement,
+beside the logic that a fix is likely to touch. Each group contains the following cells.
+
+.. list-table:: Spare cell group
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Inputs
+   * - ``sg13g2_inv_1``
+     - 2
+     - tied low
+   * - ``sg13g2_nand2_1``
+     - 1
+     - tied high
+   * - ``sg13g2_nor2_1``
+     - 1
+     - tied low
+   * - ``sg13g2_a21oi_1`` in control logic, ``sg13g2_mux2_1`` in data paths
+     - 1
+     - tied high
+   * - ``sg13g2_buf_2`` and ``sg13g2_buf_8``
+     - 1 each
+     - tied high
+   * - ``sg13g2_dfrbp_1``
+     - 1
+     - data and reset tied low, clock on the level's clock
+   * - ``sg13g2_tiehi`` and ``sg13g2_tielo``
+     - 1 each
+     - none, they drive the others
+
+Every input is tied to the group's own tie cells, each of which drives at most seven pins,
+within the kit's fanout of 8. The gates and ties are held (dont_touch), so that no repair
+resizes or removes them. The flop is not held, because the clock tree builder must reconnect its
+clock pin, and a held flop stops it (ODB-0370). Its clock pin is on the level's clock rather than
+on a tie cell, because the timer counts a register whose clock pin is tied as unclocked, which
+the constraint checks refuse. With its data and reset held low it starts and ends no timed
+path. A spare flop has no scan twin and is in no scan chain. The floorplan check and the scan
+shift check list the spare flops as left out of the chains.
+
+Count and mix
+~~~~~~~~~~~~~
+
+The spares take about 2% of each level's cells. The element has 4,627 cells by sign-off's count,
+so 2% is 93 cells, or nine groups (90 cells). The top has 7,616 cells, so 2% is 152 cells, or
+fifteen groups (150 cells).
+
+The sizing case is the fix of the host-write wait in the line-buffer arbiter (release 1.3). It
+adds one register (``host_waited``) and one term to each bank's lockstep grant, which now also
+needs the host write at that bank not to have waited a cycle. Synthesized alone with the
+platform's slow Liberty, the arbiter takes 904 cells with the fix against 902 before, one flop
+and one gate more, although ABC maps the whole module anew. As a change of the metal layers,
+the fix takes nine cells: one flop, and at each of the four banks one AND-OR
+(``sg13g2_a21oi_1``, whose B1 input takes the old grant through an inverter) and one inverter.
+Four groups with an AND-OR give four AND-ORs, eight inverters and four flops, so the line
+buffers' region gets at least four groups, all with an AND-OR.
+
+Every region gets at least one group, the line buffers four and the formatter, the top's
+largest data path, two. Each further group goes to the region whose farthest register lies
+farthest from its groups. The test and reset region has few registers of its own, so its group
+goes at the core edge by the ``rst_n``, ``scan_en`` and ``test_mode`` pads. Within a region, the
+groups stand at farthest-point centres of its registers, each moved to the median of the
+registers nearest it and then to the middle of their span while that brings the farthest one
+nearer, on the nearest two free rows. The stage reports each region's groups and the farthest
+register from its nearest group.
+
+.. list-table:: Regions
+   :header-rows: 1
+
+   * - Level
+     - Region
+     - Found by instance name
+     - Gate
+     - Groups
+   * - ``pe``
+     - data path
+     - ``u_register_file``, ``u_execute``, ``u_ring_in``, ``u_ring_out``, ``u_load``,
+       ``ring_out_data``, ``load_data``
+     - multiplexer
+     - 9
+   * - ``rodingite``
+     - host and configuration
+     - ``u_host_port``, ``u_host_fifo``, ``u_cfg``
+     - AND-OR
+     - 5
+   * - ``rodingite``
+     - line buffers
+     - ``u_lb_arbiter``, ``u_lb_xbar``, ``gen_bank``
+     - AND-OR
+     - 6
+   * - ``rodingite``
+     - formatter
+     - ``u_formatter``
+     - multiplexer
+     - 2
+   * - ``rodingite``
+     - AFE interface
+     - ``u_afe_if``, outside the AFE's 40 um keep-out
+     - AND-OR
+     - 1
+   * - ``rodingite``
+     - test and reset
+     - the pads ``u_pad_rst_n``, ``u_pad_scan_en``, ``u_pad_test_mode``
+     - AND-OR
+     - 1
+
+Revision byte
+~~~~~~~~~~~~~
+
+Bits 15:8 of ``ID`` come from the eight tie cells of ``u_revision`` in ``cfg_regs``. Global
+placement holds them, so that tie repair keeps their names, and the top's revision stage places
+each beside the first configuration register that reads it, with a held tie cell of the other
+value beside it whose output is open. To set a new revision, you cut a bit's net from its tie
+and join it to the other tie, in the metal layers alone. The stage stops when it finds other
+than eight such tie cells.
+
+
+Decoupling
+----------
+
+At the signed-off power a cycle draws 122.4 mW / (1.2 V x 120 MHz) = 0.85 nC (run
+top-signoff-12, bench workload). The pad cells take 45.8 mW of that power, most of it from the
+3.3 V I/O supply, so the figure bounds the core's charge from above.
+
+The slow corner is timed at 1.08 V, 120 mV under the nominal 1.2 V. The static drop may take 3%
+(36 mV). The droop within a cycle is budgeted at 5% (60 mV), which leaves 2% (24 mV) to the
+board's regulation. For the die alone to supply a whole cycle's charge within
+that budget, it would need 0.85 nC / 60 mV = 14.2 nF.
+
+The kit's decap cells are MOS capacitors between the rails. The Liberty files give them leakage
+but no capacitance, so their capacitance comes from the kit's SPICE netlist of the standard
+cells, simulated in ngspice with the kit's typical models at 1.2 V and 25 C (AC analysis at
+1 MHz).
+
+.. list-table:: Decap cells
+   :header-rows: 1
+
+   * - Cell
+     - Width (um)
+     - Capacitance (fF)
+     - Leakage, typical Liberty (pW)
+   * - ``sg13g2_decap_8``
+     - 3.36
+     - 35.5
+     - 791.2
+   * - ``sg13g2_decap_4``
+     - 1.92
+     - 17.9
+     - 395.6
+
+14.2 nF would take 400,000 ``sg13g2_decap_8``, 5.1 mm2 of rows, more than the whole core
+(4.3 mm2). Decap cells can therefore not hold a cycle's charge on their own. The four core
+supply pairs deliver the mean current, 102 mA, through the cycle, and the burst after each
+clock edge draws first on the die's own capacitance: the decap cells, and the logic and SRAM
+arrays that do not switch in that cycle, which the flow does not measure. The decap cells
+therefore take every placement gap near the logic, where they cost no area: every gap in the
+element, and every gap within 6 um of a logic cell at the top, whose open rows stay empty for
+the chip's Activ fill. Narrow gaps get ``sg13g2_fill_2`` and ``sg13g2_fill_1``.
+
+Decap cells are placed before detailed routing, so that the router keeps its Metal1 off their
+supply shapes. Placed as fill after routing, they broke the kit's Metal1 spacing (M1.b) against
+the router's wires and Via1 pads in the gaps, and a second detailed route left those violations
+as they were (run exp-7). So no stage after detailed routing places a decap cell anew. The
+antenna rounds and the top's ECO stages note every decap cell, take the fill out to give new
+cells room, and put each decap cell back in its own place where no cell stands now, with plain
+fill in the rest.
+
+.. list-table:: Decap placed
+   :header-rows: 1
+
+   * - Level
+     - ``sg13g2_decap_8``
+     - ``sg13g2_decap_4``
+     - Capacitance
+     - Leakage, typical Liberty
+     - Run
+   * - ``pe``, each
+     - 5,299
+     - 907
+     - 204 pF
+     - 4.55 uW
+     - pe-signoff-14
+   * - ``rodingite``, own
+     - 21,331
+     - 3,901
+     - 827 pF
+     - 18.4 uW
+     - top-run-21
+   * - chip, top and five elements
+     - 47,826
+     - 8,436
+     - 1.85 nF
+     - 41.2 uW
+     - pe-signoff-14, top-run-21
+
+Within the 60 mV budget the 1.85 nF placed holds 111 pC, 13% of a cycle's charge. The rest of
+the burst must come from the die's own capacitance and the pads within the cycle. The decap
+leakage, 41 uW, is negligible against the signed-off power. Sign-off judges the static drop
+alone, so the droop within a cycle is not verified.
+
+
 Budgets
 -------
 
