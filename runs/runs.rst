@@ -430,6 +430,76 @@ area the standard-cell area in um2 with macros left out.
      - 0
      - 348,950
      - :doc:`top_closure`
+   * - exp-7
+     - ``pe``
+     - decap cells as fill on copies of pe-signoff-10's element: after detailed routing 588 ``M1.b`` and 8 ``M1.a`` markers, routed again 4,496 router violations left as they were; before detailed routing 0 router violations and a clean Metal1 check
+     - 
+     - 
+     - 
+     - 
+     - 596 Metal1
+     - 
+     - :doc:`spares_decap`
+   * - pe-signoff-12
+     - ``pe``
+     - release 1.2 RTL with nine spare groups and decap before detailed routing, full sign-off, SIGNOFF PASS (``record`` 17 of 17)
+     - +0.086
+     - 0
+     - +0.046
+     - 0
+     - 0
+     - 108,200
+     - :doc:`spares_decap`
+   * - pe-signoff-13
+     - ``pe``
+     - release 1.3 RTL from synthesis, core sized from 52% one site wider; SIGNOFF FAIL on ``goals`` (die 267,400 um2) and on the bench's expected ``ID`` (0x5249_0105) in every bench-driven check
+     - +0.060
+     - 0
+     - +0.041
+     - 0
+     - 0
+     - 108,190
+     - :doc:`spares_decap`
+   * - top-run-20
+     - ``rodingite``
+     - release 1.3 RTL with fifteen spare groups, the revision ties and decap, on pe-signoff-13's views, through the ECO chain; the tree stage stopped once on a spare flop's leaf, mended
+     - +0.081
+     - 0
+     - +0.174
+     - 0
+     - not run
+     - 
+     - :doc:`spares_decap`
+   * - pe-signoff-14
+     - ``pe``
+     - release 1.3 RTL with the core held at 524.16 x 472.50 um; SIGNOFF FAIL only on the bench's expected ``ID`` in bench, coverage, mutants, gatesim, power, ir and ``record``, and on an RTL assertion of the formatter in gatesim from all ones
+     - +0.071
+     - 0
+     - +0.040
+     - 0
+     - 0
+     - 108,403
+     - :doc:`spares_decap`
+   * - top-run-21
+     - ``rodingite``
+     - top-run-20's flow on pe-signoff-14's views, to GDS with seal ring and fill; the electrical ECO stopped once on a pin read differently by the report and the timer's count, mended
+     - +0.269
+     - 0
+     - +0.114
+     - 0
+     - 0
+     - 347,730
+     - :doc:`spares_decap`
+   * - top-signoff-14
+     - ``rodingite``
+     - full sign-off of top-run-21 with pe-signoff-14's report, SIGNOFF FAIL only on the bench's expected ``ID`` in the bench-driven checks, ``levels``, ``goals`` and ``record``; every layout, timing and logic check passes; flat timing 8 of 8 and flat skew 0.465 ns
+     - +0.269
+     - 0
+     - +0.114
+     - 0
+     - 0
+     - 347,730
+     - :doc:`spares_decap`
 
 The RTL freeze, and the areas measured on the frozen RTL that fix the die, are recorded in
 :doc:`rtl_freeze`.

@@ -33,6 +33,7 @@ and the specification's Floorplan section.
 | Core clock at the slow corner, chip | 8.333 ns | setup +0.269 ns; hold +0.176 ns at the fast corner, +0.358 ns in shift at the slow one | top-signoff-12 |
 | Throughput | at most 4.0 core cycles per sample | 4.000 | bench run `workload` |
 | Cells, both levels | about 30,000 | 30,751 synthesized (top 7,616 and five elements of 4,627, sign-off's count) | top-signoff-12 and pe-signoff-10 |
+| Cells in the layout, release 1.3 | about 2% spares, decap in the gaps | element 5,769 function, 90 spare, 6,206 decap (204 pF); top 14,858 function, 158 spare, 25,232 decap (827 pF) | pe-signoff-14 and top-run-21 |
 | Starting utilization | 52% | 51.8% element, 51.7% chip | floorplans of top-run-18 |
 | Die | square, from 52% utilization | 2,780 um | top-run-18 |
 | Chip static IR drop | 2.0% share | 0.78% (VSS), 0.74% (VDD) | top-signoff-12 |
