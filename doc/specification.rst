@@ -594,19 +594,20 @@ fifteen groups (150 cells).
 The sizing case is the fix of the host-write wait in the line-buffer arbiter (release 1.3). It
 adds one register, which raises ``lock_hold`` while a host write waits in lockstep mode, and one
 input to the hold request of the lockstep broadcast. Synthesized alone with the platform's slow
-Liberty at five elements, the arbiter takes 933 cells with the fix against 901 before. It has one
-flop more, and the rest of the difference comes from ABC, which maps the whole module anew. As a change of the metal layers, the fix
-takes five cells: the flop, a NAND2 of ``lock_mode`` and the pending write, a NOR2 of that and
-the write's grant, and a NOR2 with an inverter for the OR into the hold request. One group holds
-all but the second NOR2, so two groups in reach of the arbiter make the fix.
+Liberty at five elements, the arbiter takes 933 cells with the fix against 901 before. It has
+one flop more, and the rest of the difference comes from ABC, which maps the whole module anew.
+As a change of the metal layers, the fix takes five cells: the flop, a NAND2 of ``lock_mode``
+and the pending write, a NOR2 of that and the write's grant, and a NOR2 with an inverter for the
+OR into the hold request. One group holds all but the second NOR2, so two groups in reach of the
+arbiter make the fix.
 
 Every region gets at least one group, the line buffers four (twice what the sizing case takes)
 and the formatter, the top's largest data path, two. Each further group goes to the region
-whose farthest register lies farthest from its groups. The test and reset region has few registers of its own, so its group
-goes at the core edge by the ``rst_n``, ``scan_en`` and ``test_mode`` pads. Within a region, the
-groups stand at farthest-point centres of its registers, each moved to the median of the
-registers nearest it and then to the middle of their span while that brings the farthest one
-nearer, on the nearest two free rows. The stage reports each region's groups and the farthest
+whose farthest register lies farthest from its groups. The test and reset region has few
+registers of its own, so its group goes at the core edge by the ``rst_n``, ``scan_en`` and
+``test_mode`` pads. Within a region, the groups stand at farthest-point centres of its
+registers, each moved to the median of the registers nearest it and then to the middle of their
+span while that brings the farthest one nearer, on the nearest two free rows. The stage reports each region's groups and the farthest
 register from its nearest group.
 
 .. list-table:: Regions
@@ -667,15 +668,15 @@ At the signed-off power a cycle draws 122.4 mW / (1.2 V x 120 MHz) = 0.85 nC (ru
 top-signoff-12, bench workload). The pad cells take 45.8 mW of that power, most of it from the
 3.3 V I/O supply, so the figure bounds the core's charge from above.
 
-The slow corner is timed at 1.08 V, 120 mV under the nominal 1.2 V. The specification gives the
-static drop 3% (36 mV). The droop within a cycle is budgeted at 5% (60 mV), which leaves 2%
-(24 mV) to the board's regulation. For the die alone to supply a whole cycle's charge within
+The slow corner is timed at 1.08 V, 120 mV under the nominal 1.2 V. The static drop may take 3%
+(36 mV). The droop within a cycle is budgeted at 5% (60 mV), which leaves 2% (24 mV) to the
+board's regulation. For the die alone to supply a whole cycle's charge within
 that budget, it would need 0.85 nC / 60 mV = 14.2 nF.
 
 The kit's decap cells are MOS capacitors between the rails. The Liberty files give them leakage
-but no capacitance, so their capacitance comes from the kit's SPICE netlist
-(``sg13g2_stdcell.spice``), simulated in ngspice with the kit's typical models at 1.2 V and 25 C
-(AC analysis at 1 MHz).
+but no capacitance, so their capacitance comes from the kit's SPICE netlist of the standard
+cells, simulated in ngspice with the kit's typical models at 1.2 V and 25 C (AC analysis at
+1 MHz).
 
 .. list-table:: Decap cells
    :header-rows: 1
@@ -720,25 +721,25 @@ fill in the rest.
      - Leakage, typical Liberty
      - Run
    * - ``pe``, each
-     - 5,311
-     - 931
-     - 205 pF
-     - 4.57 uW
-     - pe-signoff-13
+     - 5,329
+     - 938
+     - 206 pF
+     - 4.59 uW
+     - pe-signoff-17
    * - ``rodingite``, own
-     - 21,027
-     - 3,899
-     - 816 pF
+     - 21,029
+     - 4,031
+     - 819 pF
      - 18.2 uW
-     - top-run-20
+     - top-run-24
    * - chip, top and five elements
-     - 47,582
-     - 8,554
-     - 1.84 nF
-     - 41.0 uW
-     - pe-signoff-13, top-run-20
+     - 47,674
+     - 8,721
+     - 1.85 nF
+     - 41.2 uW
+     - pe-signoff-17, top-run-24
 
-Within the 60 mV budget the 1.84 nF placed holds 110 pC, 13% of a cycle's charge. The rest of
+Within the 60 mV budget the 1.85 nF placed holds 111 pC, 13% of a cycle's charge. The rest of
 the burst must come from the die's own capacitance and the pads within the cycle. The decap
 leakage, 41 uW, is negligible against the signed-off power. Sign-off judges the static drop
 alone, so the droop within a cycle is not verified.
