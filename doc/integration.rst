@@ -488,10 +488,10 @@ The views are made as follows:
 Open items
 ----------
 
-Both levels are signed off in this release: the element as pe-signoff-10 and the chip as
-top-signoff-12, on top-run-18, with setup +0.269 ns at the slow corner and hold +0.176 ns at the
-fast corner. The project's checks pass on both, with the flat ``core_clk`` skew at 0.463 ns and
-insertion at 2.583 ns. The release notes list what is left open.
+Both levels are signed off in this release: the element as pe-signoff-17 and the chip as
+top-signoff-16, on top-run-24, with setup +0.354 ns at the slow corner and hold +0.164 ns at the
+fast corner. The project's checks pass on both, with the flat ``core_clk`` skew at 0.476 ns and
+insertion at 2.742 ns. The release notes list what is left open.
 
 Every pad carries the platform's 70 um bond pad (``bondpad_70x70``, with its passivation
 opening) against its bond pin, in the band between the pad ring and the seal ring. The bonding

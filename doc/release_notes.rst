@@ -1,6 +1,88 @@
 Rodingite-IPU release notes
 ===========================
 
+Release 1.3
+-----------
+
+Release 1.3 is the design at commit e642b89. The chip database top-run-24 was built by ``make
+signoff`` from a fresh clone with an empty build folder at that commit, and signed off with
+``--record`` as top-signoff-16; the element's database was built and signed off in the same run
+(pe-signoff-17). ``make handoff`` and ``make bonding`` were run on top-run-24, and the bonding
+diagram came out unchanged.
+
+.. list-table:: Sign-off state
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Verdict
+     - Open
+   * - ``pe``
+     - pe-signoff-17
+     - SIGNOFF PASS
+     - none
+   * - ``rodingite``
+     - top-signoff-16
+     - SIGNOFF PASS
+     - none
+
+The project's checks pass too: flat timing 8 of 8, flat ``core_clk`` skew 0.476 ns and
+insertion 2.742 ns over 5,361 registers, scan shift at both levels, the four-state reset and
+the eleven targets.
+
+Changes from release 1.2:
+
+- A host strip write that loses its line-buffer bank to a lockstep load raises ``lock_hold``
+  until it is done. In release 1.2 a lockstep program that loaded that bank in every cycle held
+  the write off for ever, and with it ``PE_HALT``, soft reset and every other host command. The
+  write now waits at most eight cycles (nine beside an AFE write), and no lockstep load is lost
+  to it. The interface description gives every point where requests meet its longest wait.
+- ``ID`` reads revision 0x02 (0x5249_02NN) from eight tie cells, each with a tie cell of the
+  other value beside it, so that a metal change can set any revision.
+- Both levels carry spare cells in groups of ten, about 2% of their cells, placed by region
+  after global placement, and decap cells in the placement gaps before detailed routing. The
+  integration guide tells you how to use them.
+
+.. list-table:: Release 1.2 against release 1.3
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (top-run-18)
+     - Release 1.3 (top-run-24)
+   * - Function cells, top and element
+     - 15,094 and 5,769
+     - 14,922 and 5,769
+   * - Spare cells, top and element
+     - 0 and 0
+     - 158 and 90
+   * - Decap cells, top and element
+     - 0 and 0
+     - 25,060 and 6,267
+   * - Cell area, top and element
+     - 348,954 and 106,961 um2
+     - 350,183 and 108,151 um2
+   * - Starting utilization, top and element
+     - 51.7% and 51.8%
+     - 51.7% and 51.8%
+   * - Setup, top and element
+     - +0.269 and +0.085 ns
+     - +0.354 and +0.066 ns
+   * - Hold at the fast corner, top and element
+     - +0.176 and +0.042 ns
+     - +0.164 and +0.039 ns
+   * - Flat ``core_clk`` skew
+     - 0.463 ns
+     - 0.476 ns
+   * - Chip static IR drop
+     - 0.78%
+     - 0.77%
+   * - Power, bench workload (estimate)
+     - 122.4 mW
+     - 122.0 mW
+   * - Top wire length
+     - 2.052 m
+     - 2.047 m
+
 Release 1.2
 -----------
 
@@ -138,3 +220,17 @@ Open items
      - pin positions, data valid 1.0 to 4.0 ns after ``sclk``, 4 mA from the core grid,
        3.3 V pads
      - These are the specification's assumptions, which the analog team must confirm.
+   * - Droop within a cycle
+     - 1.85 nF of decap cells hold 13% of a cycle's charge within a 60 mV budget (top-run-24)
+     - No check measures the droop. The specification's Decoupling section derives the amount.
+   * - Element 0's lockstep fetch hold
+     - three cycles after a branch or loop, stated in the interface description
+     - No RTL assertion holds it, because one changed the element's synthesized netlist. The
+       lockstep sections of the bench run its branch and loop corners.
+   * - Element load wait
+     - 2N - 1 cycles stated outside ``LB_FREE``, 4N - 1 asserted
+     - The RTL assertion checks the looser bound everywhere.
+   * - Repeatability of release 1.3
+     - one build from an empty folder (top-run-24)
+     - A second build beside it was not made for this release. Release 1.2's two builds gave
+       identical databases.

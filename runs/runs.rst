@@ -500,6 +500,86 @@ area the standard-cell area in um2 with macros left out.
      - 0
      - 347,730
      - :doc:`spares_decap`
+   * - pe-signoff-15
+     - ``pe``
+     - from an empty folder at commit fbc2340 (first fix of the host-write wait, fetch-hold assertion in the element), full sign-off, SIGNOFF FAIL on ``gatesim`` (0 of 22: the formatter's record-wait assertion at 4 ns from an all-ones start) and on ``goals`` (die 267,400 um2 against 267,160)
+     - +0.067
+     - 0
+     - +0.042
+     - 0
+     - 0
+     - 106,910
+     - :doc:`host_write_wait`
+   * - top-run-22
+     - ``rodingite``
+     - top of the same build, stopped in sign-off once the fix was changed to the hold
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`release_1_3`
+   * - pe-signoff-16
+     - ``pe``
+     - from an empty folder at commit 3aa5820 (the hold fix, no spares or decap), full sign-off with ``--record``, SIGNOFF PASS
+     - +0.085
+     - 0
+     - +0.042
+     - 0
+     - 0
+     - 106,961
+     - :doc:`release_1_3`
+   * - top-run-23
+     - ``rodingite``
+     - the same build to GDS by ``make signoff``, kept as the release to fall back on
+     - +0.183
+     - 0
+     - +0.157
+     - 0
+     - 0
+     - 354,761
+     - :doc:`release_1_3`
+   * - top-signoff-15
+     - ``rodingite``
+     - full sign-off of top-run-23 with ``--record``, SIGNOFF PASS; ``make checks`` passes (flat skew 0.505 ns)
+     - +0.183
+     - 0
+     - +0.157
+     - 0
+     - 0
+     - 354,761
+     - :doc:`release_1_3`
+   * - pe-signoff-17
+     - ``pe``
+     - release 1.3: from a fresh clone with an empty build folder at commit e642b89, nine spare groups and decap, full sign-off with ``--record``, SIGNOFF PASS
+     - +0.066
+     - 0
+     - +0.039
+     - 0
+     - 0
+     - 108,151
+     - :doc:`release_1_3`
+   * - top-run-24
+     - ``rodingite``
+     - release 1.3: the same build to GDS by ``make signoff``, with fifteen spare groups, the revision ties and decap
+     - +0.354
+     - 0
+     - +0.164
+     - 0
+     - 0
+     - 350,183
+     - :doc:`release_1_3`
+   * - top-signoff-16
+     - ``rodingite``
+     - release 1.3: full sign-off of top-run-24 with ``--record``, SIGNOFF PASS; ``make checks`` passes (flat skew 0.476 ns); ``make handoff`` and ``make bonding`` run
+     - +0.354
+     - 0
+     - +0.164
+     - 0
+     - 0
+     - 350,183
+     - :doc:`release_1_3`
 
 The RTL freeze, and the areas measured on the frozen RTL that fix the die, are recorded in
 :doc:`rtl_freeze`.

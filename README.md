@@ -12,42 +12,46 @@ describes the design, and the Rodingite-IPU interface description its pins and r
 
 ## Status
 
-Release 1.2, **signed off at both levels**. The design has two levels: `pe`, the processing
+Release 1.3, **signed off at both levels**. The design has two levels: `pe`, the processing
 element, hardened once and placed five times, and `rodingite`, the chip with its pad ring,
-bond pads, seal ring and fill. The figures below come from top-run-18, built by `make signoff`
-from a fresh clone with an empty build folder at commit 2914703, and signed off by sign-off
-with `--record` (top-signoff-12). The element (pe-signoff-10) and the chip are SIGNOFF PASS,
-and the project's own checks (`make checks`) all pass on it, with the flat clock skew at
-0.463 ns. DRC and LVS pass with a bond pad on every pad. A second build from its own empty
-folder beside it (top-run-19) gave an identical final database and the same sign-off figures.
-`make handoff` and `make bonding` were run on top-run-18. The release notes
-(`doc/release_notes.rst`) give what is left open.
+bond pads, seal ring and fill. The figures below come from top-run-24, built by `make signoff`
+from a fresh clone with an empty build folder at commit e642b89, and signed off with
+`--record`: the element as pe-signoff-17 and the chip as top-signoff-16, both SIGNOFF PASS.
+The project's own checks (`make checks`) all pass on it, with the flat clock skew at 0.476 ns.
+DRC and LVS pass with a bond pad on every pad. `make handoff` and `make bonding` were run on
+top-run-24. The release notes (`doc/release_notes.rst`) compare it with release 1.2 and give
+what is left open.
 
-The RTL is that of commit 5a815fc, where **RTL freeze** was declared. The areas measured on the
-frozen RTL and the square die that 52% starting utilization gives are in `runs/rtl_freeze.rst`
+Release 1.3 changes the RTL once since release 1.0. A host strip write that loses its
+line-buffer bank to a lockstep load now raises `lock_hold` until it is done, so a lockstep
+program that loads that bank in every cycle can no longer hold off the write and, behind it,
+`PE_HALT` and every other host command (`runs/host_write_wait.rst`). `ID` reads revision 0x02
+from eight tie cells that a metal change can rewire. Both levels carry spare cells (about 2%)
+and decap cells in the placement gaps. The areas measured on the RTL at its freeze (commit
+5a815fc) and the square die that 52% starting utilization gives are in `runs/rtl_freeze.rst`
 and the specification's Floorplan section.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at the slow corner, element | 8.333 ns | setup +0.085 ns, hold +0.042 ns, routed and extracted | pe-signoff-10 |
-| Core clock at the slow corner, chip | 8.333 ns | setup +0.269 ns; hold +0.176 ns at the fast corner, +0.358 ns in shift at the slow one | top-signoff-12 |
+| Core clock at the slow corner, element | 8.333 ns | setup +0.066 ns, hold +0.039 ns, routed and extracted | pe-signoff-17 |
+| Core clock at the slow corner, chip | 8.333 ns | setup +0.354 ns; hold +0.176 ns in `func` and +0.164 ns in `shift` at the fast corner | top-signoff-16 |
 | Throughput | at most 4.0 core cycles per sample | 4.000 | bench run `workload` |
-| Cells, both levels | about 30,000 | 30,751 synthesized (top 7,616 and five elements of 4,627, sign-off's count) | top-signoff-12 and pe-signoff-10 |
-| Cells in the layout, release 1.3 | about 2% spares, decap in the gaps | element 5,769 function, 90 spare, 6,206 decap (204 pF); top 14,858 function, 158 spare, 25,232 decap (827 pF) | pe-signoff-14 and top-run-21 |
-| Starting utilization | 52% | 51.8% element, 51.7% chip | floorplans of top-run-18 |
-| Die | square, from 52% utilization | 2,780 um | top-run-18 |
-| Chip static IR drop | 2.0% share | 0.78% (VSS), 0.74% (VDD) | top-signoff-12 |
-| Element clock insertion | 1.0 ns planned | registers 0.732 to 1.090 ns after the clock pin | pe-signoff-10 |
-| Element static IR drop | 1.0% share | 0.034% | pe-signoff-10 |
-| Element DRC, LVS, antennas | clean | clean | pe-signoff-10 |
-| Chip DRC, LVS, antennas | clean, bond pads included | clean, 64 bond pads | top-signoff-12 |
-| Chip slew, capacitance, fanout | Liberty's limits, fanout 8 | no pin over; clock slew 136.9 ps (150 ps) at the typical corner | top-signoff-12 |
-| Power | | 122.4 mW on the bench workload (estimate: the AFE counts only its Liberty) | top-signoff-12 |
-| Flat timing across both levels | 8.333 ns, both modes, both corners | setup +0.269 ns in func at the slow corner, hold +0.081 ns at the fast corner; 8 of 8 items pass | top-run-18 and pe-signoff-10 with `make checks` |
-| Chip clock insertion and skew, flat | 3.5 ns, 0.6 ns | 2.583 ns, skew 0.463 ns over 5,300 registers | top-run-18 and pe-signoff-10 with `make checks` |
-| Scan | eight chains through every register | eight chains and the element's 696, shift through | top-run-18 with `make checks` |
-| Bench, coverage, mutants | pass, 90%, 85% and 70% | pass at both levels | top-signoff-12 and pe-signoff-10 |
-| Repeatability | two builds from empty folders agree | identical final databases and sign-off figures; the chip GDS differs only in its 328 date records; top-run-19 signs off against top-run-18's recorded figures | top-run-18 and top-run-19, top-signoff-13 |
+| Cells, both levels | about 30,000 | 30,679 synthesized (top 7,544 and five elements of 4,627, sign-off's count) | top-signoff-16 and pe-signoff-17 |
+| Cells in the layout | about 2% spares, decap in the gaps | element 5,769 function, 90 spare, 6,267 decap (206 pF); top 14,922 function, 158 spare, 25,060 decap (819 pF) | pe-signoff-17 and top-run-24 |
+| Starting utilization | 52% | 51.8% element, 51.7% chip | floorplans of top-run-24 |
+| Die | square, from 52% utilization | 2,780 um | top-run-24 |
+| Chip static IR drop | 2.0% share | 0.77% (VSS), 0.70% (VDD) | top-signoff-16 |
+| Element clock insertion | 1.0 ns planned | registers 0.723 to 1.082 ns after the clock pin (705, spare flops included) | pe-signoff-17 |
+| Element static IR drop | 1.0% share | 0.029% | pe-signoff-17 |
+| Element DRC, LVS, antennas | clean | clean | pe-signoff-17 |
+| Chip DRC, LVS, antennas | clean, bond pads included | clean, 64 bond pads | top-signoff-16 |
+| Chip slew, capacitance, fanout | Liberty's limits, fanout 8 | no pin over; clock slew 100.8 ps (150 ps) at the typical corner | top-signoff-16 |
+| Power | | 122.0 mW on the bench workload (estimate: the AFE counts only its Liberty) | top-signoff-16 |
+| Flat timing across both levels | 8.333 ns, both modes, both corners | setup +0.354 ns in func at the slow corner, hold +0.079 ns at the fast corner; 8 of 8 items pass | top-run-24 and pe-signoff-17 with `make checks` |
+| Chip clock insertion and skew, flat | 3.5 ns, 0.6 ns | 2.742 ns, skew 0.476 ns over 5,361 registers | top-run-24 and pe-signoff-17 with `make checks` |
+| Scan | eight chains through every register | eight chains and the element's 696, shift through; the spare flops are left out | top-run-24 with `make checks` |
+| Bench, coverage, mutants | pass, 90%, 85% and 70% | pass at both levels | top-signoff-16 and pe-signoff-17 |
+| Repeatability | two builds from empty folders agree | shown for release 1.2 (top-run-18 and top-run-19); not repeated for release 1.3 | top-run-18, top-run-19 |
 
 ## Building and testing
 
