@@ -413,7 +413,7 @@ Bits 15:8 of ``ID`` come from eight tie cells, ``u_core.u_cfg.u_revision.gen_bit
 or ``gen_low.u_tie`` for bit 8 + k, each placed beside the readback register that takes its bit
 (``u_core.u_cfg.rb_data[8 + k]_reg``). A held tie cell of the other value,
 ``spare_revision_k`` with its output open, stands beside each. To set a new revision, you move
-a bit's net from its tie cell to the one beside it. The release sets 0x02.
+a bit's net from its tie cell to the one beside it. The release sets 0x03.
 
 Hand-off views
 --------------

@@ -183,7 +183,7 @@ element.
      - ``ID``
      - R
      - 0x5249_020N
-     - 31:16 0x5249, 15:8 revision 0x02, 7:0 N = ``NUM_PE``. The revision is set by eight tie
+     - 31:16 0x5249, 15:8 revision 0x03, 7:0 N = ``NUM_PE``. The revision is set by eight tie
        cells beside the configuration registers, which a metal-only change can rewire.
    * - 0x0001
      - ``CTRL``
@@ -395,6 +395,12 @@ present. Where the wait has no bound, the table names what ends it. ``N`` is ``N
      - Ignored by that element, which runs on from where it is. No flag is set, so halt the
        element and poll ``PE_STATUS`` before you start it at a new address.
      - None.
+   * - ``PE_START`` followed by a ``PE_STATUS`` read or an element write
+     - The next packet's header is taken two cycles after the start is executed, when the
+       status copy has caught up. The read shows every started element not halted and its
+       error flag clear until the element halts, and element writes and ``CTRL.LOCK_MODE``
+       are judged on the same status.
+     - Two cycles.
    * - ``LB_FREE`` and a line end or the last release at one bank in one cycle
      - The bank becomes free. The line end or release of that cycle is lost with it.
      - None.

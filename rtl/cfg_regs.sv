@@ -126,6 +126,10 @@ module cfg_regs #(
   logic        sample_take;
   logic        discard_take;
 
+  logic [1:0]  start_wait;
+  logic [2:0]  start_age;
+  logic        reset_seen = 1'b0;
+
   logic [27:0] pe_status_reg;
   logic [6:0]  pe_halted;
   logic [6:0]  pe_drained;
@@ -168,10 +172,10 @@ module cfg_regs #(
   assign header_known = header_write | header_read | header_strip;
 
   // Hold a header back until the previous strip write has gone, so that the next packet
-  // cannot commit or restart a bank under it.
+  // cannot commit or restart a bank under it. Behind a start it also waits for the status copy.
   always_comb begin
     case (state)
-      ST_HEADER:     take = word_ready & ~hw_valid;
+      ST_HEADER:     take = word_ready & ~hw_valid & (start_wait == 2'd0);
       ST_WRITE_ADDR: take = word_ready;
       ST_WRITE_LOW:  take = word_ready;
       ST_WRITE_HIGH: take = word_ready;
@@ -340,6 +344,43 @@ module cfg_regs #(
       pe_halted[k] = pe_status_reg[4*k];
       pe_drained[k] = pe_status_reg[4*k+1];
       pe_error[k] = pe_status_reg[4*k+3];
+    end
+  end
+
+  // Hold the next packet behind a start
+  // The status copy shows a started element running and its error clear five cycles after the
+  // start executes. A two-word read would be executed in the third, so the next header waits two
+  // cycles, and every packet after a start is judged on the new status.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_wait <= '0;
+    end else if (write_strobe & (command_addr == ADDR_PE_START)) begin
+      start_wait <= 2'd2;
+    end else if (start_wait != 2'd0) begin
+      start_wait <= start_wait - 2'd1;
+    end
+  end
+
+  // Check that no packet is executed before the status copy shows the start
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_age <= 3'd7;
+    end else if (write_strobe & (command_addr == ADDR_PE_START)) begin
+      start_age <= 3'd1;
+    end else if (start_age != 3'd7) begin
+      start_age <= start_age + 3'd1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset_seen && rst_n && (write_strobe || state == ST_READ_EXEC)) begin
+      assert (start_age >= 3'd5);
     end
   end
 

@@ -4,7 +4,7 @@ module revision_id (
   output logic [7:0] revision
 );
 
-  localparam logic [7:0] REVISION = 8'h02;
+  localparam logic [7:0] REVISION = 8'h03;
 
   // Tie each bit with a cell of its own, which a metal-only change can rewire
   for (genvar i = 0; i < 8; i++) begin : gen_bit
