@@ -17,37 +17,6 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
   -distance_between_buffers 100 -repair_clock_nets
 
-# Clock the microcode SRAM early
-# The tree builder delays the SRAM's clock through a chain of buffers to match the registers.
-# The chain is taken out, so that the SRAM is clocked about 0.5 ns early: its read, which takes
-# most of the cycle, gains that much, its address path has time to spare, and the inputs' hold
-# time of up to 0.9 ns at the slow corner needs far fewer hold buffers.
-step "clocking the SRAM early"
-set block [ord::get_db_block]
-foreach sram [get_cells -filter "ref_name == $::env(UCODE_SRAM)"] {
-  set clock_pin [[$block findInst [get_full_name $sram]] findITerm A_CLK]
-  set net [$clock_pin getNet]
-  set chain {}
-  while {[llength [$net getITerms]] == 2} {
-    set driver [lindex [lsearch -all -inline -not [$net getITerms] $clock_pin] 0]
-    set buffer [$driver getInst]
-    if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} break
-    lappend chain $buffer
-    set clock_pin [$buffer findITerm A]
-    set net [$clock_pin getNet]
-  }
-  set sram_pin [[$block findInst [get_full_name $sram]] findITerm A_CLK]
-  $sram_pin disconnect
-  $sram_pin connect $net
-  foreach buffer $chain {
-    set output [[$buffer findITerm X] getNet]
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $output
-  }
-  puts "cts: [get_full_name $sram] clocked from [$net getName], [llength $chain] buffers removed"
-}
-global_connect
-
 # Read the constraints again, so that the port budgets count from the tree's mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(PE_SDC)
