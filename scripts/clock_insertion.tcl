@@ -26,8 +26,7 @@ foreach problem $problems {
   result FAIL "design: $problem"
 }
 
-# Take the late arrival of the rising core_clk edge at every register, SRAMs apart
-# The SRAMs are left out of the limits, because they may be clocked up to 0.5 ns early.
+# Take the late arrival of the rising core_clk edge at every clock sink
 # Count from the pad, so the board driver's delay at the port is taken off every arrival
 puts "clock_insertion: measuring core_clk arrivals from its pad"
 sta::worst_slack_cmd max
@@ -55,57 +54,63 @@ foreach pin [all_registers -clock core_clk -clock_pins] {
 }
 set registers [lsort -real -index 0 $registers]
 set memories [lsort -real -index 0 $memories]
+set sinks [lsort -real -index 0 [concat $registers $memories]]
 if {[llength $unreached]} {
-  result FAIL "[llength $unreached] register clock pins have no core_clk arrival, such as [lrange $unreached 0 2]"
+  result FAIL "[llength $unreached] clock pins have no core_clk arrival, such as [lrange $unreached 0 2]"
 }
 
 # Keep every arrival
 set report [open $report_dir/clock_arrivals.txt w]
-puts $report "# core_clk late arrival (ns) from its pad at every register clock pin, func mode, slow corner"
+puts $report "# core_clk late arrival (ns) from its pad at every clock sink, registers then SRAMs, func mode, slow corner"
 foreach entry [concat $registers $memories] {
   puts $report [format "%7.3f %s" {*}$entry]
 }
 close $report
 
-if {![llength $registers]} {
-  result FAIL "no register is clocked by core_clk"
+if {![llength $registers] || ![llength $memories]} {
+  result FAIL "[llength $registers] registers and [llength $memories] SRAMs are clocked by core_clk"
   puts "clock_insertion: FAIL, 0 of [llength $results] items passed"
   exit 1
 }
 
-# Spread at each level
-set spread {}
-foreach entry $registers {
-  set level top
-  foreach element $elements {
-    if {[string first "$element/" [lindex $entry 1]] == 0} {
-      set level $element
+# Spread at each level, registers and SRAMs apart
+proc level_of {name} {
+  foreach element $::elements {
+    if {[string first "$element/" $name] == 0} {
+      return $element
     }
   }
-  dict lappend spread $level [lindex $entry 0]
+  return top
 }
-dict for {level times} $spread {
-  puts [format "clock_insertion: %s: %d registers, arrivals %.3f to %.3f ns" $level [llength $times] \
+set spread {}
+foreach entry $registers {
+  dict lappend spread "[level_of [lindex $entry 1]] registers" [lindex $entry 0]
+}
+foreach entry $memories {
+  dict lappend spread "[level_of [lindex $entry 1]] SRAMs" [lindex $entry 0]
+}
+foreach level [lsort [dict keys $spread]] {
+  set times [dict get $spread $level]
+  puts [format "clock_insertion: %s: %d, arrivals %.3f to %.3f ns" $level [llength $times] \
           [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
 }
-if {[llength $memories]} {
-  puts [format "clock_insertion: %d SRAM clock pins, arrivals %.3f to %.3f ns" [llength $memories] \
-          [lindex $memories 0 0] [lindex $memories end 0]]
-}
+puts [format "clock_insertion: registers alone span %.3f to %.3f ns, SRAMs alone %.3f to %.3f ns" \
+        [lindex $registers 0 0] [lindex $registers end 0] [lindex $memories 0 0] [lindex $memories end 0]]
 
-# Judge insertion and skew
+# Judge insertion and skew over every sink
 set insertion_limit 3.5
 set skew_limit 0.6
-set earliest [lindex $registers 0]
-set latest [lindex $registers end]
-set worst [lmap entry [lrange [lreverse $registers] 0 2] {format "%s %.3f" [lindex $entry 1] [lindex $entry 0]}]
+set count [format "%d sinks (%d registers, %d SRAMs)" [llength $sinks] [llength $registers] [llength $memories]]
+set earliest [lindex $sinks 0]
+set latest [lindex $sinks end]
+set worst [lmap entry [lrange [lreverse $sinks] 0 2] {format "%s %.3f" [lindex $entry 1] [lindex $entry 0]}]
 result [expr {[lindex $latest 0] <= $insertion_limit ? "PASS" : "FAIL"}] \
-  [format "insertion %.3f ns from the core_clk pad over %d registers (limit %.1f ns), latest %s" \
-     [lindex $latest 0] [llength $registers] $insertion_limit [join $worst {, }]]
+  [format "insertion %.3f ns from the core_clk pad over %s (limit %.1f ns), latest %s" \
+     [lindex $latest 0] $count $insertion_limit [join $worst {, }]]
 set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
 result [expr {$skew <= $skew_limit ? "PASS" : "FAIL"}] \
-  [format "skew %.3f ns over all registers (limit %.1f ns), earliest %s at %.3f ns, latest %s at %.3f ns" \
-     $skew $skew_limit [lindex $earliest 1] [lindex $earliest 0] [lindex $latest 1] [lindex $latest 0]]
+  [format "skew %.3f ns over %s (limit %.1f ns), earliest %s at %.3f ns, latest %s at %.3f ns" \
+     $skew $count $skew_limit [lindex $earliest 1] [lindex $earliest 0] [lindex $latest 1] [lindex $latest 0]]
 
 set failed [llength [lsearch -all $results FAIL]]
 puts "clock_insertion: [expr {$failed ? "FAIL" : "PASS"}], [expr {[llength $results] - $failed}] of [llength $results] items passed"
