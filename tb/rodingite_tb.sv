@@ -40,6 +40,7 @@ module rodingite_tb;
   localparam int OP_DEADLINE = 'h1B;
   localparam int OP_READ_BOUND = 'h1C;
   localparam int OP_LINE_LATEST = 'h1D;
+  localparam int OP_HOST_PHASE = 'h1E;
   localparam int OP_END = 'hFF;
 
   // pins
@@ -201,7 +202,9 @@ module rodingite_tb;
   end
 
   // host driver: words change after the rising edge that took the previous one
+  longint host_edges = 0;
   always @(posedge host_clk) begin
+    host_edges <= host_edges + 1;
     if (host_valid && host_ready) begin
       follow_host_word(host_data);
       void'(host_queue.pop_front());
@@ -830,6 +833,11 @@ module rodingite_tb;
         OP_DEADLINE: begin
           deadline_start = cycle;
           deadline_cycle = cycle + argument;
+        end
+        OP_HOST_PHASE: begin
+          @(posedge host_clk);
+          while (host_edges % argument[15:8] != argument[7:0])
+            @(posedge host_clk);
         end
         OP_END: return;
         default: fail($sformatf("bad command 0x%08x at %0d", commands[index + 1], index));
