@@ -23,7 +23,7 @@ HOST, IDLE, WAIT_CORE, WAIT_READS, WAIT_SAMPLES, WAIT_IRQ, OUT_READY, RESET = ra
 WAIT_STARTS, SKIP, FIGURE_START, FIGURE_END, TEXT, WAIT_QUIET, WATCHDOG = range(8, 15)
 LINE_GAP, EXPECT_IRQ, LEDS, EXPECT_LEDS, LINE_PERIOD_CHECK, IMAGE_BAR = 15, 16, 17, 18, 19, 20
 TEST_MODE, SCAN_FLUSH, FIGURE_LIMIT, RATE_WINDOW, RATE_CHECK = 21, 22, 23, 24, 25
-READY_BOUND, DEADLINE, READ_BOUND, LINE_LATEST = 26, 27, 28, 29
+READY_BOUND, DEADLINE, READ_BOUND, LINE_LATEST, HOST_PHASE = 26, 27, 28, 29, 30
 END = 0xFF
 
 MARKER = 0x100
@@ -76,9 +76,16 @@ class Case:
     def write(self, address, data):
         self.host([0x1000, address, data & 0xFFFF, (data >> 16) & 0xFFFF])
 
-    def read(self, address, mask=0xFFFFFFFF, nonzero=False):
+    def write_unmodelled(self, address, data):
+        """A write that the model does not execute, for outcomes it cannot time."""
+        for word in (0x1000, address, data & 0xFFFF, (data >> 16) & 0xFFFF):
+            self.command(HOST, word)
+
+    def read(self, address, mask=0xFFFFFFFF, nonzero=False, value=None):
         self.host([0x2000, address])
         record = self.reads[-1]
+        if value is not None:
+            record[1] = value
         record[1] &= mask
         record[2] = mask
         record[3] = NONZERO if nonzero else 0
@@ -188,6 +195,9 @@ class Case:
 
     def deadline(self, cycles):
         self.command(DEADLINE, cycles)
+
+    def host_phase(self, residue, modulus=5):
+        self.command(HOST_PHASE, modulus << 8 | residue)
 
     def line_gap(self, cycles):
         self.command(LINE_GAP, cycles)
@@ -1069,6 +1079,123 @@ def spin_program():
     return "LDI r1, 0\nNOP\nNOP\nspin: ADDI r1, r1, 1\nNOP\nNOP\nJMP spin"
 
 
+# About 800 cycles, with no word sent or loaded, so a running element stays drained
+DELAY_PROGRAM = "LDI r2, 400\nNOP\nNOP\nLOOP r2, 5\nNOP\nNOP\nHALT"
+ERROR_ADDRESS = 100
+
+
+# The model runs a started program to its end at once, so the reads taken while it runs
+# are given this status: drained and out of reset, with halted and error clear.
+def running_status(case, started):
+    value = 0
+    for element in case.chip.elements:
+        status = 0x6 if started >> element.index & 1 else element.status()
+        value |= status << (4 * element.index)
+    return value
+
+
+def set_errors(case, elements):
+    case.start(elements, pc=ERROR_ADDRESS)
+    case.wait_core(20)
+    case.read(PE_STATUS)
+
+
+def end_pass(case, started, halt):
+    case.wait_reads()
+    if halt:
+        case.write(PE_HALT, started)
+        case.wait_core(30)
+    else:
+        case.wait_core(900)
+    case.read(PE_STATUS)
+    case.wait_reads()
+
+
+def start_behind_record(case, started, halt=True):
+    running = running_status(case, started)
+
+    # Hold a record, so that PE_START and the reads behind it wait in the host FIFO
+    case.out_ready(0)
+    case.read(CTRL)
+    case.start(started)
+    case.read(PE_STATUS, value=running)
+    case.read(ID)
+    case.read(PE_STATUS, value=running)
+    case.out_ready(1)
+    end_pass(case, started, halt)
+
+
+def start_back_to_back(case, started, residue):
+    running = running_status(case, started)
+    case.host_phase(residue)
+    case.start(started)
+    case.read(PE_STATUS, value=running)
+    case.read(PE_STATUS, value=running)
+    end_pass(case, started, halt=True)
+
+
+def refused_behind_start(case, started, mode_write):
+    running = running_status(case, started)
+    case.write(IRQ_STATUS, 0x7F)
+    case.out_ready(0)
+    case.read(CTRL)
+    case.start(started)
+
+    # Leave both writes out of the model, which would run the program to its end first.
+    # A reserved opcode taken into the loop body would set the error flag.
+    if mode_write:
+        case.write_unmodelled(CTRL, 2)
+        flag = MODE_REFUSED
+    else:
+        if started != case.all_pe:
+            raise RuntimeError(f"{case.name}: window 7 would also write halted elements")
+        case.write_unmodelled(0x8000 + (7 << 10) + 4, RESERVED_WORD)
+        flag = UCODE_REFUSED
+    case.out_ready(1)
+    case.read(CTRL, value=0)
+    case.read(IRQ_STATUS, mask=MODE_REFUSED | UCODE_REFUSED, value=flag)
+    case.read(PE_STATUS, value=running)
+    end_pass(case, started, halt=True)
+    case.write(IRQ_STATUS, 0x7F)
+
+
+def start_status(case):
+    n = case.num_pe
+    odd = 0x2A & case.all_pe
+    even = 0x55 & case.all_pe
+    last = 1 << (n - 1)
+    case.say("PE_STATUS read right behind PE_START")
+    case.microcode(7, assemble(DELAY_PROGRAM))
+    case.write(0x8000 + (7 << 10) + ERROR_ADDRESS, RESERVED_WORD)
+    case.write(0x8000 + (7 << 10) + ERROR_ADDRESS + 1, assemble("HALT")[0])
+
+    # Clear the error flags left by the sections above
+    case.start(case.all_pe, pc=ERROR_ADDRESS + 1)
+    case.wait_core(20)
+    case.read(PE_STATUS)
+
+    case.say("PE_START and PE_STATUS waiting behind a held record")
+    start_behind_record(case, 1, halt=False)
+    start_behind_record(case, case.all_pe)
+    case.say("PE_START and PE_STATUS back to back at five host_clk phases")
+    for residue, started in enumerate((1, case.all_pe, odd, even, last)):
+        start_back_to_back(case, started, residue)
+
+    case.say("the same after a reserved opcode set the error flags")
+    set_errors(case, 1)
+    start_behind_record(case, 1, halt=False)
+    set_errors(case, case.all_pe)
+    start_behind_record(case, odd)
+    for residue, started in enumerate((case.all_pe, even, last, 1, odd)):
+        set_errors(case, case.all_pe)
+        start_back_to_back(case, started, residue)
+
+    case.say("microcode and LOCK_MODE writes right behind PE_START")
+    refused_behind_start(case, case.all_pe, mode_write=False)
+    refused_behind_start(case, odd, mode_write=True)
+    case.sync()
+
+
 def case_modes(case, rng):
     n = case.num_pe
     case.say("register map after reset")
@@ -1198,6 +1325,7 @@ def case_modes(case, rng):
     case.write(FMT_SHIFT, 0)
     run_corners(case, lockstep=False)
     case.sync()
+    start_status(case)
 
 
 def case_exits(case, rng):
