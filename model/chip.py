@@ -516,7 +516,7 @@ class Chip:
 
     def cfg_read(self, address):
         if address == ID:
-            return 0x52490200 | self.num_pe
+            return 0x52490300 | self.num_pe
         if address == CTRL:
             return int(self.lock_mode) << 1 | int(self.scan) << 2
         if address == STATUS:
