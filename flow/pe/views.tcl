@@ -21,25 +21,27 @@ set ::clock_tree_built 1
 read_sdc $::env(PE_SDC)
 set_propagated_clock [all_clocks]
 
-# Write the registers' clock arrivals from the clock pin, which the top's tree aims at
-# The view gives only the latest of them, and the earliest stand 0.36 ns before it once the
-# late input registers are delayed. The constraints put the clock's edge at the pin at time 0.
+# Write the clock sinks' arrivals from the clock pin, which the top's tree aims at
+# The sinks are the registers and the microcode SRAM. The view gives only the latest of them,
+# and the earliest stand 0.36 ns before it once the late input registers are delayed. The
+# constraints put the clock's edge at the pin at time 0.
 set arrivals {}
 foreach pin [all_registers -clock_pins] {
-  if {![string match sg13g2_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  if {![string match sg13g2_* $master] && $master ne $::env(UCODE_SRAM)} continue
   lappend arrivals [get_property $pin arrival_max_rise]
 }
 if {![llength $arrivals]} {
-  error "views: no register clock arrival to write"
+  error "views: no clock sink arrival to write"
 }
 set clock_file [open $::env(PE_OUT_CLOCK) w]
-puts $clock_file "# Register clock arrivals (ns) from the clk pin, late, at the $::env(PE_CORNER_NAME) corner"
-puts $clock_file [format "registers %d" [llength $arrivals]]
+puts $clock_file "# Clock sink arrivals (ns) from the clk pin, registers and the microcode SRAM, late, at the $::env(PE_CORNER_NAME) corner"
+puts $clock_file [format "sinks %d" [llength $arrivals]]
 puts $clock_file [format "earliest %.4f" [tcl::mathfunc::min {*}$arrivals]]
 puts $clock_file [format "mean %.4f" [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
 puts $clock_file [format "latest %.4f" [tcl::mathfunc::max {*}$arrivals]]
 close $clock_file
-puts [format "views: %d register clock arrivals, %.3f to %.3f ns" [llength $arrivals] \
+puts [format "views: %d clock sink arrivals, %.3f to %.3f ns" [llength $arrivals] \
   [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 
 # Write the view under a temporary name and move it in place, because the top reads it

@@ -135,7 +135,7 @@ proc probe_arrival {probes} {
 
 set element [element_clock]
 set element_centre [expr {([dict get $element earliest] + [dict get $element latest]) / 2.0}]
-puts [format "cts: element registers %.3f to %.3f ns after its clock pin" [dict get $element earliest] [dict get $element latest]]
+puts [format "cts: element sinks %.3f to %.3f ns after its clock pin" [dict get $element earliest] [dict get $element latest]]
 
 # Collect the tree nets of core_clk from the tap down
 set tree_nets {}

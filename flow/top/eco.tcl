@@ -236,8 +236,9 @@ proc load_slew {net} {
   return $slew
 }
 
-# Core clock registers and elements, grouped by the cell that drives their clock pins
-# An element's registers are taken at its clock pin plus the arrivals that its views give. The
+# Core clock sinks and elements, grouped by the cell that drives their clock pins
+# The sinks are the registers and the line-buffer SRAMs, as the flat skew check takes every
+# sink. An element's registers are taken at its clock pin plus the arrivals that its views give. The
 # AFE capture cluster is one group under its branch buffer, so that it moves as a whole and its
 # capture keeps its place against sclk.
 # Arrivals are late ones at the slow corner from the core_clk pad, as the flat skew check takes
@@ -247,7 +248,8 @@ proc clock_groups {} {
   set pad [get_property [get_pins u_pad_core_clk/pad] arrival_max_rise]
   set groups [dict create]
   foreach pin [all_registers -clock core_clk -clock_pins] {
-    if {![string match sg13g2_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {![string match sg13g2_* $master] && $master ne $::env(LB_SRAM)} continue
     set driver [clock_driver $pin]
     if {[string match afe_cluster_leaf_* $driver]} {
       set driver afe_cluster_branch

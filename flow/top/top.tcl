@@ -237,13 +237,13 @@ proc legalize {displacement} {
 # The element's views give only the latest, so its flow writes them beside the views.
 proc element_clock {} {
   if {![info exists ::env(TOP_PE_CLOCK)] || ![file exists $::env(TOP_PE_CLOCK)]} {
-    error "top: the element's register clock arrivals are missing"
+    error "top: the element's clock sink arrivals are missing"
   }
   set file [open $::env(TOP_PE_CLOCK)]
   set arrivals [dict create]
   foreach line [split [read $file] "\n"] {
     if {$line eq "" || [string match "#*" $line]} continue
-    if {![regexp {^(registers|earliest|mean|latest) ([0-9.]+)$} $line -> key value]} {
+    if {![regexp {^(sinks|earliest|mean|latest) ([0-9.]+)$} $line -> key value]} {
       error "top: unread line in $::env(TOP_PE_CLOCK): $line"
     }
     dict set arrivals $key $value
@@ -251,7 +251,7 @@ proc element_clock {} {
   close $file
   foreach key {earliest mean latest} {
     if {![dict exists $arrivals $key]} {
-      error "top: no $key register arrival in $::env(TOP_PE_CLOCK)"
+      error "top: no $key clock sink arrival in $::env(TOP_PE_CLOCK)"
     }
   }
   return $arrivals
