@@ -155,8 +155,10 @@ The parser only looks for a header where one is expected, and ``q`` is one bit, 
 headers run from 0x3000 to 0x307F. A header of any other value sets
 ``IRQ_STATUS.HOST_ERROR`` and is skipped as a single word. A strip segment with ``q`` = 0 steps
 through lanes 0 to 2 as ``LD`` does. With ``q`` = 1 it steps through all four lanes, for
-lockstep blocks. The longest packet is 66 words, so 65 resync words in a row end any packet cut
-short and leave the parser at a header. Resync words are never matched inside a payload.
+lockstep blocks. Bits 15:13 of a strip's address word are ignored. A segment with ``q`` = 0
+that starts at lane 3 writes lane 3 and goes on at lane 0 of the next word. The longest packet
+is 66 words, so 65 resync words in a row end any packet cut short and leave the parser at a
+header. Resync words are never matched inside a payload.
 
 A strip segment is checked against its bank when its address word is executed. A free or
 host-filled bank is written. A segment for a bank in any other state is discarded without
@@ -235,7 +237,7 @@ element.
      - ``AFE_CTRL``
      - RW
      - 7
-     - 2:0 LED enables (R, G, B)
+     - 2:0 LED enables (bit 0 R, 1 G, 2 B), taken at each line start
    * - 0x000B
      - ``LB_USERS``
      - RW
@@ -296,10 +298,12 @@ come from ``afe_if``.
 Output port
 -----------
 
-The formatter takes each ring word with the exit bit set from the wrap hop, shifts it right by
-``FMT_SHIFT`` (arithmetic) and clamps it to 0..255. Words without the exit bit go on to element
-0. In lockstep mode, for every exit word it takes, the formatter also passes a zero word to
-element 0 in the same cycle, so that every element's input FIFO fills and drains alike.
+The formatter takes each ring word with the exit bit set from the wrap hop into its sample
+FIFO. Words without the exit bit go on to element 0. Each sample is shifted right by
+``FMT_SHIFT`` (arithmetic) and clamped to 0..255 as it is sent, so a write of ``FMT_SHIFT``
+also applies to the samples already waiting in the FIFO. In lockstep mode, for every exit word
+it takes, the formatter also passes a zero word to element 0 in the same cycle, so that every
+element's input FIFO fills and drains alike.
 
 ``out_clk`` is ``core_clk`` divided by 2 (60 MHz), forwarded on its pad. The SoC samples
 ``out_data`` and ``out_valid`` on the rising edge of ``out_clk``. Both change only in the core
@@ -447,10 +451,14 @@ How long ``out_ready`` may stay low
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The output port carries 17 bytes per 16 samples in 34 core cycles, against 64 core cycles in
-which the ring makes 16 samples, so the port is idle almost half the time. A fall of
-``out_ready`` first fills the formatter's 32-word FIFO, which takes 128 cycles at the ring's
-rate, and then holds the ring. A ring that runs at four cycles per sample never catches up,
-so a stall of S cycles delays every later sample of the page by S cycles less 128.
+which the ring makes 16 samples, so the port is idle almost half the time. While ``out_ready``
+is high and the ring runs at that rate, at most 16 samples wait in the formatter's 32-word
+FIFO. A readback record that goes out ahead of a due image packet raises this to 20, because
+four samples arrive during its seven bytes and the packet's header (16 cycles). A fall of
+``out_ready`` therefore leaves at least 12 free words, which the ring fills in 48 cycles before
+it is held. A ring that runs at four cycles per sample never catches up, so a stall of S cycles
+delays every later sample of the page by at most S cycles less 48. A readback record that is
+waiting when ``out_ready`` rises can go out ahead of the packet, which adds its 14 cycles.
 
 The elements read the last complete line while the AFE fills the next, so two banks are spare
 when a program keeps one line at a time. The AFE's next line start is delayed, rather than any
