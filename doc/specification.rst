@@ -209,13 +209,16 @@ and ``imm[3:0]`` for the others. Branch and loop targets are ``imm[7:0]``.
 
 A line-buffer sample address is ``{bank[1:0], word[8:0], lane[1:0]}``. The next sample address
 steps the lane through 0, 1 and 2 and then moves to lane 0 of the next word, so lane 3 is
-skipped. The word wraps from 511 to 0 within the bank.
+skipped. The word wraps from 511 to 0 within the bank. ``LD`` keeps ``ra[15:13]``, and from
+lane 3 it also steps to lane 0 of the next word. In lockstep mode each element steps its own
+``ra``.
 
 The loop body runs from the instruction after ``LOOP`` to the end address, inclusive, and must
 hold at least two instructions. When the program counter reaches the end address with a count
 other than 1, the next fetch is the loop start and the count falls by one. A count of 0 never
 runs out. There is one loop. A ``LOOP`` inside a body replaces the running loop, and a branch
-inside the body leaves the loop armed.
+inside the body leaves the loop armed. A taken branch at the end address goes to its target,
+and the count still falls by one. A start disarms the loop.
 
 Program rules
 ~~~~~~~~~~~~~
@@ -234,6 +237,7 @@ breaks one of these rules gets an undefined value, never a hang.
 
 Taken and untaken branches hold the program's order. A taken branch costs the fetch latency:
 at most two cycles in pipelined mode, and two more in lockstep mode for the broadcast stages.
+``LOOP`` costs what a taken branch costs.
 
 Pipelined and lockstep modes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -244,13 +248,14 @@ input FIFO is empty, ``SEND`` waits while the output register still holds an unt
 pipeline of that element, so the order of register writes never depends on waits.
 
 In lockstep mode (``CTRL.LOCK_MODE``) element 0 fetches and every element executes element 0's
-instruction stream, each in the same cycle, on its own registers. Elements differ only by their
-register contents and their element index. Element 0 decides branches and loops from its own
-registers. Element 0 holds its fetch, and sends bubbles into the broadcast, in three cases:
-while the formatter asks for a hold (``lock_hold``), after fetching a conditional branch until
-it is decided, and while a ``WAITRDY`` finds its bank not ready. No element ever waits in
-lockstep mode. ``RECV`` on an empty FIFO leaves ``rd`` unchanged and sets the error flag, and
-``SEND`` over an untaken word replaces it and sets the error flag.
+instruction stream, each in the same cycle, on its own registers. ``PE_START`` must name every
+element, because an element that was not started does not execute the stream. Elements differ
+only by their register contents and their element index. Element 0 decides branches and loops
+from its own registers. Element 0 holds its fetch, and sends bubbles into the broadcast, in
+three cases: while the formatter asks for a hold (``lock_hold``), after fetching a conditional
+branch until it is decided, and while a ``WAITRDY`` finds its bank not ready. No element ever
+waits in lockstep mode. ``RECV`` on an empty FIFO leaves ``rd`` unchanged and sets the error
+flag, and ``SEND`` over an untaken word replaces it and sets the error flag.
 
 A lockstep ``LD`` is issued once, with element 0's address. The line buffer reads one word, and
 element k receives lane ``(lane + k) mod 4`` of it. Lockstep loads never contend, so each takes
@@ -258,8 +263,8 @@ exactly five cycles at the element's ports.
 
 The mode can only change while every element is halted with an empty input FIFO, an empty
 output register and no load outstanding (``halted`` and ``drained`` in ``pe_status``). A write
-of ``CTRL.LOCK_MODE`` at any other time is refused, leaves the mode unchanged and sets
-``IRQ_STATUS.MODE_REFUSED``.
+that changes ``CTRL.LOCK_MODE`` at any other time is refused, leaves the mode unchanged and
+sets ``IRQ_STATUS.MODE_REFUSED``.
 
 Control
 ~~~~~~~
@@ -407,7 +412,9 @@ straight into the read register at the SRAM's pins. A bank is in one of four sta
    * - 3
      - ``READY``
      - committed, or its AFE line is complete
-     - every element in ``LB_USERS`` has released it since it became ready
+     - every element in ``LB_USERS`` has released it since it became ready. The rule is judged
+       in every cycle, so narrowing ``LB_USERS`` can free a bank, and with ``LB_USERS`` at 0 a
+       bank is ready for one cycle and then free again.
 
 ``lb_line_ready[b]`` is high in ``READY``. A release by an element outside ``LB_USERS``, or of
 a bank that is not ready, has no effect. Loads are served in every state.
@@ -788,12 +795,16 @@ A line is due ``LINE_PERIOD`` sensor clock periods after the previous line start
 start, ``afe_if`` claims the bank, drives ``sensor_start`` high for one ``sensor_clk`` period,
 turns on the enabled LEDs, and then holds ``en`` high for 3 x ``LINE_WIDTH`` samples. Sample
 i of the line goes to word i / 3, lane i mod 3. After the last sample the bank becomes ready,
-``IRQ_STATUS.LINE_DONE`` is set and the LEDs go off.
+``IRQ_STATUS.LINE_DONE`` is set and the LEDs go off. If ``LB_FREE`` freed the bank during the
+line, the bank stays as the host left it (free, host-filled if a strip claimed it, or ready if
+the host committed it), and the line is still counted and sets ``LINE_DONE``.
 
 If a due line has waited ``LINE_MAXWAIT`` sensor clock periods for its bank, the line is run
 anyway so that the sensor keeps its exposure, and every sample of it is dropped and counted in
 ``DROP_COUNT``. The line count does not advance, so the next line goes to the same bank, and
-``SAMPLE_DROP`` is set. With ``LINE_MAXWAIT`` at 0 a line waits for as long as it takes.
+``SAMPLE_DROP`` is set. A dropped line does not set ``LINE_DONE``. With ``LINE_MAXWAIT`` at 0 a
+line waits for as long as it takes. ``LINE_PERIOD`` and ``LINE_MAXWAIT`` are compared in every
+sensor clock period, so a change applies to a line that is already waiting.
 
 The AFE's simulation model stands in for the sensor. Its line L is the L-th rising edge of
 ``en`` since power-up, counted from 0, and sample i of that line (from 0) has ``chan`` = i mod 3
@@ -804,8 +815,10 @@ and the value ((1031 L + 37 i + 3001 chan) mod 32768) - 256, delivered 3.0 ns af
 falls. The dividers and the sensor-facing part of ``afe_if`` (divider registers, ``en``, sample
 count of the running line, ``sensor_start`` and LEDs) are reset by ``rst_n`` alone. A soft
 reset therefore never shortens a clock pulse. A line that is running when the soft reset comes
-is run to its end at the sensor, its remaining samples are dropped and counted, and the line
-buffer side starts again at line 0.
+is run to its end at the sensor. Its remaining samples are counted in the samples field of
+``DROP_COUNT``, not as a dropped line, and set ``SAMPLE_DROP``. The line buffer side starts
+again at line 0. A soft reset does not restart the period count, so line 0 is due
+``LINE_PERIOD`` periods after the last line start.
 
 
 Clocks, resets and modes
@@ -843,8 +856,9 @@ No register is clocked by a divided clock. Logic at those rates uses enables fro
 phase.
 
 ``rst_n`` is asserted asynchronously and released through a synchronizer in each clock domain.
-It resets everything. Writing ``CTRL.SOFT_RESET`` starts a pulse of 16 core cycles, timed by
-``cfg_regs``, that resets every element (microcode SRAM contents are kept, registers are not),
+It resets everything, and clears the element registers ``r0`` to ``r15`` to 0. Writing
+``CTRL.SOFT_RESET`` starts a pulse of 16 core cycles, timed by ``cfg_regs``, that resets every
+element (microcode SRAM contents are kept, and registers are cleared to 0),
 the line-buffer logic (every bank free, SRAM contents kept), the line side of ``afe_if``,
 ``lock_bcast`` and the formatter. It never resets ``cfg_regs``, ``host_fifo`` or
 ``host_port``, so configuration registers keep their values. ``cfg_regs`` takes no word from the
