@@ -7,15 +7,21 @@ once and placed five times, and the chip ``rodingite`` holds the elements, the l
 the pad ring, the seal ring and the fill. The analog front end (AFE, ``cis_afe``) is a black
 box of 400 x 300 um whose layout comes from its own design.
 
-Both levels are signed off in release 1.2 (pe-signoff-10 and top-signoff-12, on the chip
-database top-run-18). Its open items are listed at the end of this guide.
+Release 1.3 is signed off at both levels, the element as pe-signoff-17 and the chip as
+top-signoff-16 on the chip database top-run-24, with setup +0.354 ns at the slow corner and
+hold +0.164 ns at the fast corner. The project's own checks (``make checks``) pass on
+top-run-24. The figures in this guide come from these runs, and the release notes list what is
+left open.
 
 
 Pinout
 ------
 
 The pads follow the package's leads counter-clockwise from the southwest corner. The bonding
-diagram gives each pad's lead number, its position on the die and its bond wire.
+diagram gives each pad's lead number, its position on the die and its bond wire. Every pad
+carries the platform's 70 um bond pad (``bondpad_70x70``, with its passivation opening) against
+its bond pin, in the band between the pad ring and the seal ring, and the bonding diagram gives
+each bond pad's centre as the final database places it.
 
 .. list-table:: Pad order
    :header-rows: 1
@@ -157,7 +163,8 @@ No register is clocked by a divided clock. In the shift mode ``core_clk`` and ``
 at 25 MHz. The chip is timed with a clock uncertainty of 0.25 ns for setup and 0.05 ns for hold
 on each clock. The ``core_clk`` insertion from its
 pad to any register is at most 3.5 ns with a skew of 0.6 ns. Counted flat through the elements'
-own trees it is 2.700 ns with a skew of 0.583 ns (``make checks`` on top-signoff-8).
+own trees it is 2.742 ns with a skew of 0.476 ns over 5,361 registers (``make checks`` on
+top-run-24 and pe-signoff-17).
 
 
 Timing at the pins
@@ -196,7 +203,7 @@ with 10 pF.
 
 The host port is system-synchronous, so the host and the chip must see ``host_clk`` at their
 pins with a skew that fits in these figures. The analog pins carry no digital timing. In
-top-signoff-8 every port path of the functional mode meets these figures at the slow and the
+top-signoff-16 every port path of the functional mode meets these figures at the slow and the
 fast corner.
 
 
@@ -239,23 +246,19 @@ In test mode the host data pads feed eight scan chains and the output data pads 
    * - Chain
      - Clock
      - Registers
-     - Length in top-signoff-8
    * - 0 to 4
      - ``core_clk``
      - element k and a share of the top's core registers
-     - 757 each
-   * - 5
+   * - 5, 6
      - ``core_clk``
      - top core registers
-     - 758
-   * - 6
-     - ``core_clk``
-     - top core registers
-     - 757
    * - 7
      - ``host_clk``
      - the ``host_clk`` registers
-     - 337
+
+The element's own chain holds 696 registers (``make checks`` on top-run-24). The lengths of the
+chip's eight chains were not recorded for release 1.3. The scan shift check of ``make checks``
+reports each of them in ``build/checks/scan_top.log``.
 
 No chain changes clock. In the shift mode the scan inputs must change between 1 ns and 10 ns
 after the rising edge of their chain's clock at the pin, and the scan outputs are timed for a
@@ -375,12 +378,12 @@ levels because an element's drop adds to the top's drop at the element's supply 
      - Run
    * - ``rodingite``
      - 2.0%
-     - 0.76%
-     - top-signoff-8
+     - 0.77% (VSS), 0.70% (VDD)
+     - top-signoff-16
    * - ``pe``
      - 1.0%
-     - 0.034%
-     - pe-signoff-5
+     - 0.029%
+     - pe-signoff-17
 
 The drops are taken at the power of the sustained workload. The AFE's 4 mA is drawn at
 its ``VDD`` and ``VSS`` bars and is part of the top's figure. The specification gives the
@@ -483,16 +486,3 @@ The views are made as follows:
   arrival (``-reference_pin``). Library cells are named with any library (``*/``), so that
   the file reads at every corner.
 - The AFE's views are copied unchanged.
-
-
-Open items
-----------
-
-Both levels are signed off in this release: the element as pe-signoff-17 and the chip as
-top-signoff-16, on top-run-24, with setup +0.354 ns at the slow corner and hold +0.164 ns at the
-fast corner. The project's checks pass on both, with the flat ``core_clk`` skew at 0.476 ns and
-insertion at 2.742 ns. The release notes list what is left open.
-
-Every pad carries the platform's 70 um bond pad (``bondpad_70x70``, with its passivation
-opening) against its bond pin, in the band between the pad ring and the seal ring. The bonding
-diagram gives each bond pad's centre as the final database places it.
