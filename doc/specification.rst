@@ -536,12 +536,14 @@ works only below the tap, and each element's clock pin hangs on a buffer of its 
 AFE's divider register, clock buffer and capture registers form one cluster within 100 um of
 the AFE's ``sclk`` pin under one branch buffer, whose leaves drive at most eight registers.
 
-The flat skew is held in three steps. The tree stage estimates clock wires with the mean of
+The flat skew is held over every ``core_clk`` sink: the registers and the clock pins of the
+nine SRAMs. It is held in three steps. The tree stage estimates clock wires with the mean of
 Metal3 and Metal4, which the routed register tree follows on average, and centres each element's
-register span (0.73 to 1.09 ns after its clock pin, from the element's own flow) on the middle of
-the top's registers. Routing then scatters the registers by about 0.05 ns each about that
-estimate. Last, an ECO on the extracted layout delays every group of registers, or element,
-that lies more than 0.40 ns before the latest register, by buffers after the group's driver.
+sink span (0.73 to 1.10 ns after its clock pin, from the element's own flow) on the middle of
+the top's registers. The element's microcode SRAM is a sink of its tree like any register, and
+its clock pin lies inside that span. Routing then scatters the registers by about 0.05 ns each about that
+estimate. Last, an ECO on the extracted layout delays every group of sinks, or element,
+that lies more than 0.40 ns before the latest sink, by buffers after the group's driver.
 Each buffer is sized with the group's routed wire and keeps its registers' clock slew at
 0.20 ns or less at the slow corner, which stands for about 125 ps at the typical corner, where
 the limit is 150 ps. That leaves 0.2 ns of the 0.6 ns limit for what the setup and hold rounds and the final
@@ -760,11 +762,11 @@ Budgets
 
    * - Path
      - Budget at the slow corner
-   * - Clock insertion, pad to any register
+   * - Clock insertion, pad to any ``core_clk`` sink
      - 3.5 ns limit, planned 2.8 ns: pad 0.2, top tree to an element's clock pin 1.6, element
        tree 1.0
-   * - Clock skew over all registers, flat
-     - 0.6 ns limit: element's own registers 0.36, clock ECO budget 0.40
+   * - Clock skew over every ``core_clk`` sink (registers and SRAM clock pins), flat
+     - 0.6 ns limit: element's own sinks 0.36, clock ECO budget 0.40
    * - AFE capture
      - divider clock to output 0.42, ``afe_clk`` buffer 0.6, AFE 4.0, wire 0.2, setup 0.2,
        uncertainty 0.25, 5% OCV 0.26, leaf skew 0.1, about 2.3 ns to spare
