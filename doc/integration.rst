@@ -7,10 +7,10 @@ once and placed five times, and the chip ``rodingite`` holds the elements, the l
 the pad ring, the seal ring and the fill. The analog front end (AFE, ``cis_afe``) is a black
 box of 400 x 300 um whose layout comes from its own design.
 
-Release 1.3 is signed off at both levels, the element as pe-signoff-17 and the chip as
-top-signoff-16 on the chip database top-run-24, with setup +0.354 ns at the slow corner and
-hold +0.164 ns at the fast corner. The project's own checks (``make checks``) pass on
-top-run-24. The figures in this guide come from these runs, and the release notes list what is
+Release 1.4 is signed off at both levels, the element as pe-signoff-20 and the chip as
+top-signoff-18 on the chip database top-run-26, with setup +0.116 ns at the slow corner and
+hold +0.120 ns at the fast corner. The project's own checks (``make checks``) pass on
+top-run-26. The figures in this guide come from these runs, and the release notes list what is
 left open.
 
 
@@ -162,9 +162,10 @@ Clocks
 No register is clocked by a divided clock. In the shift mode ``core_clk`` and ``host_clk`` run
 at 25 MHz. The chip is timed with a clock uncertainty of 0.25 ns for setup and 0.05 ns for hold
 on each clock. The ``core_clk`` insertion from its
-pad to any register is at most 3.5 ns with a skew of 0.6 ns. Counted flat through the elements'
-own trees it is 2.742 ns with a skew of 0.476 ns over 5,361 registers (``make checks`` on
-top-run-24 and pe-signoff-17).
+pad to any sink is at most 3.5 ns with a skew of 0.6 ns, over the registers and the clock pins
+of the nine SRAMs alike. Counted flat through the elements' own trees it is 2.709 ns with a
+skew of 0.467 ns over 5,372 sinks, 5,363 registers and 9 SRAMs (``make checks`` on top-run-26
+and pe-signoff-20).
 
 
 Timing at the pins
@@ -203,7 +204,7 @@ with 10 pF.
 
 The host port is system-synchronous, so the host and the chip must see ``host_clk`` at their
 pins with a skew that fits in these figures. The analog pins carry no digital timing. In
-top-signoff-16 every port path of the functional mode meets these figures at the slow and the
+top-signoff-18 every port path of the functional mode meets these figures at the slow and the
 fast corner.
 
 
@@ -256,9 +257,9 @@ In test mode the host data pads feed eight scan chains and the output data pads 
      - ``host_clk``
      - the ``host_clk`` registers
 
-The element's own chain holds 696 registers (``make checks`` on top-run-24). The lengths of the
-chip's eight chains were not recorded for release 1.3. The scan shift check of ``make checks``
-reports each of them in ``build/checks/scan_top.log``.
+Chains 0 to 4 are 755 registers long, chains 5 and 6 764 and chain 7 337, and the element's
+own chain holds 696 of them (``make checks`` on top-run-26, whose scan shift check writes the
+lengths to ``build/checks/scan_top.log``).
 
 No chain changes clock. In the shift mode the scan inputs must change between 1 ns and 10 ns
 after the rising edge of their chain's clock at the pin, and the scan outputs are timed for a
@@ -272,7 +273,7 @@ Connection
 ~~~~~~~~~~
 
 The AFE stands in R0 flush with the east core edge, halfway up, from (2029.28, 1236.06) to
-(2429.28, 1536.06) um in die coordinates (top-run-10). Its signal pins face the core on its west
+(2429.28, 1536.06) um in die coordinates (top-run-26). Its signal pins face the core on its west
 edge and its analog and 3.3 V supply pins face the east pads.
 
 .. list-table::
@@ -378,12 +379,12 @@ levels because an element's drop adds to the top's drop at the element's supply 
      - Run
    * - ``rodingite``
      - 2.0%
-     - 0.77% (VSS), 0.70% (VDD)
-     - top-signoff-16
+     - 0.78% (VSS), 0.70% (VDD)
+     - top-signoff-18
    * - ``pe``
      - 1.0%
-     - 0.029%
-     - pe-signoff-17
+     - 0.030% (VDD), 0.027% (VSS)
+     - pe-signoff-20
 
 The drops are taken at the power of the sustained workload. The AFE's 4 mA is drawn at
 its ``VDD`` and ``VSS`` bars and is part of the top's figure. The specification gives the

@@ -580,6 +580,76 @@ area the standard-cell area in um2 with macros left out.
      - 0
      - 350,183
      - :doc:`release_1_3`
+   * - pe-signoff-18
+     - ``pe``
+     - release 1.3's element (commit 5b50bae) rebuilt from an empty folder on another machine, SIGNOFF PASS; every figure equals pe-signoff-17's; microcode SRAM clocked 0.240 ns after the pin
+     - +0.066
+     - 0
+     - +0.039
+     - 0
+     - 0
+     - 108,151
+     - :doc:`clock_sinks`
+   * - pe-signoff-19
+     - ``pe``
+     - microcode SRAM clocked from the tree (0.855 ns), rebuilt from the clock tree stage; bench-driven checks fail on the old expected revision
+     - +0.069
+     - 0
+     - +0.045
+     - 0
+     - 0
+     - 109,006
+     - :doc:`clock_sinks`
+   * - top-run-25
+     - ``rodingite``
+     - release 1.4 RTL on pe-signoff-19, clock ECO over registers only; ``make checks`` passes, skew over every sink 0.555 ns
+     - +0.120
+     - 0
+     - +0.125
+     - 0
+     - 0
+     - 350,313
+     - :doc:`clock_sinks`
+   * - top-signoff-17
+     - ``rodingite``
+     - sign-off of top-run-25, SIGNOFF FAIL on levels (pe-signoff-19) and record only
+     - +0.120
+     - 0
+     - +0.125
+     - 0
+     - 0
+     - 350,313
+     - :doc:`clock_sinks`
+   * - pe-signoff-20
+     - ``pe``
+     - release 1.4: built by ``make signoff`` from a fresh clone at commit 9a0547a, SIGNOFF PASS; figures equal pe-signoff-19's
+     - +0.069
+     - 0
+     - +0.045
+     - 0
+     - 0
+     - 109,006
+     - :doc:`release_1_4`
+   * - top-run-26
+     - ``rodingite``
+     - release 1.4: the same build to GDS, clock ECO over every sink
+     - +0.116
+     - 0
+     - +0.120
+     - 0
+     - 0
+     - 350,410
+     - :doc:`release_1_4`
+   * - top-signoff-18
+     - ``rodingite``
+     - release 1.4: full sign-off of top-run-26 with ``--record``, SIGNOFF PASS; ``make checks`` passes (skew 0.467 ns over every sink); ``make handoff`` and ``make bonding`` run
+     - +0.116
+     - 0
+     - +0.120
+     - 0
+     - 0
+     - 350,410
+     - :doc:`release_1_4`
 
 The RTL freeze, and the areas measured on the frozen RTL that fix the die, are recorded in
 :doc:`rtl_freeze`.
