@@ -184,7 +184,7 @@ element.
    * - 0x0000
      - ``ID``
      - R
-     - 0x5249_020N
+     - 0x5249_030N
      - 31:16 0x5249, 15:8 revision 0x03, 7:0 N = ``NUM_PE``. The revision is set by eight tie
        cells beside the configuration registers, which a metal-only change can rewire.
    * - 0x0001

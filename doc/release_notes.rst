@@ -1,6 +1,93 @@
 Rodingite-IPU release notes
 ===========================
 
+Release 1.4
+-----------
+
+Release 1.4 is the design at commit 9a0547a. The chip database top-run-26 was built by ``make
+signoff`` from a fresh clone with an empty build folder at that commit, and signed off with
+``--record`` as top-signoff-18; the element's database was built and signed off in the same run
+(pe-signoff-20). ``make handoff`` and ``make bonding`` were run on top-run-26, and the bonding
+diagram came out unchanged.
+
+.. list-table:: Sign-off state
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Verdict
+     - Open
+   * - ``pe``
+     - pe-signoff-20
+     - SIGNOFF PASS
+     - none
+   * - ``rodingite``
+     - top-signoff-18
+     - SIGNOFF PASS
+     - none
+
+The project's checks pass too: flat timing 8 of 8, flat ``core_clk`` skew 0.467 ns and
+insertion 2.709 ns over 5,372 sinks (5,363 registers and the clock pins of the nine SRAMs),
+scan shift at both levels, the four-state reset and the eleven targets.
+
+Changes from release 1.3:
+
+- A ``PE_STATUS`` read right behind ``PE_START`` showed each started element as before the
+  start, halted and with its old error flag, so a host that polled for the end of a program
+  took the first read as the end. The configuration unit now holds the next packet's header for
+  two cycles after a start, so every packet behind it is judged on a status that shows the
+  start, whatever its length.
+- The flat clock check judges insertion and skew over every ``core_clk`` sink. Release 1.3 left
+  the SRAM clock pins out, and its element clocked the microcode SRAM 0.24 ns after its clock
+  pin, against registers at 0.72 to 1.08 ns. The element now clocks the SRAM from its tree like
+  a register (0.855 ns), and the top's clock ECO balances the line-buffer SRAMs with the
+  registers.
+- ``ID`` reads revision 0x03 (0x5249_03NN).
+
+.. list-table:: Release 1.3 against release 1.4
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (top-run-24)
+     - Release 1.4 (top-run-26)
+   * - Synthesized cells, top and element
+     - 7,544 and 4,627
+     - 7,611 and 4,627
+   * - Function cells, top and element
+     - 14,922 and 5,769
+     - 14,966 and 5,814
+   * - Cell area, top and element
+     - 350,183 and 108,151 um2
+     - 350,410 and 109,006 um2
+   * - Setup, top and element
+     - +0.354 and +0.066 ns
+     - +0.116 and +0.069 ns
+   * - Hold at the fast corner, top and element
+     - +0.164 and +0.039 ns
+     - +0.120 and +0.045 ns
+   * - Flat ``core_clk`` skew
+     - 0.476 ns over the registers, SRAMs not judged
+     - 0.467 ns over every sink
+   * - Chip clock slew, typical corner
+     - 100.8 ps
+     - 119.7 ps
+   * - Chip static IR drop
+     - 0.77%
+     - 0.78%
+   * - Power, bench workload (estimate)
+     - 122.0 mW
+     - 122.8 mW
+   * - Top wire length
+     - 2.047 m
+     - 2.057 m
+
+The top's two added registers hold the header, and ABC maps the changed configuration unit
+with 65 more logic cells. The chip's worst setup path is the one of release 1.3, from
+``u_core.u_lb_arbiter.gen_elem[3].held_reg`` to the address of bank 1, and its margin fell from
++0.354 to +0.116 ns. top-run-25, built before the clock ECO took in the line-buffer SRAMs, gave
++0.120 ns on the same path, so the fall comes with the new netlist and its placement. Its cause
+was not analysed further.
+
 Release 1.3
 -----------
 
@@ -221,7 +308,7 @@ Open items
        3.3 V pads
      - These are the specification's assumptions, which the analog team must confirm.
    * - Droop within a cycle
-     - 1.85 nF of decap cells hold 13% of a cycle's charge within a 60 mV budget (top-run-24)
+     - 1.85 nF of decap cells hold 13% of a cycle's charge within a 60 mV budget (top-run-26)
      - No check measures the droop. The specification's Decoupling section derives the amount.
    * - Element 0's lockstep fetch hold
      - three cycles after a branch or loop, stated in the interface description
@@ -230,7 +317,18 @@ Open items
    * - Element load wait
      - 2N - 1 cycles stated outside ``LB_FREE``, 4N - 1 asserted
      - The RTL assertion checks the looser bound everywhere.
-   * - Repeatability of release 1.3
-     - one build from an empty folder (top-run-24)
-     - A second build beside it was not made for this release. Release 1.2's two builds gave
-       identical databases.
+   * - Spare flip-flops
+     - one ``sg13g2_dfrbp_1`` in each spare group, clocked from its level's clock
+     - A tied clock pin makes the timer count the flop as unclocked, which the constraint
+       check refuses. Their data and reset inputs are tied low, and they are clock sinks.
+   * - Reference model
+     - ``LD`` keeps ``ra[15:13]`` in the RTL and clears them in the model; the model frees a
+       ready bank only at a release, not when ``LB_USERS`` is narrowed
+     - The model disagrees with the RTL and the specification there, so the bench cannot check
+       either behaviour. The bench passes, so no case reaches them in a way that it judges.
+   * - Excepted endpoints
+     - 1,564 at the top (top-signoff-18), against 1,546 in release 1.3
+     - The cause of the rise was not read.
+   * - Repeatability of release 1.4
+     - final databases of top-run-26 and top-run-27 identical at both levels
+     - The second build was stopped before its GDS, so its GDS and sign-off were not compared.

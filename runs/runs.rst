@@ -650,6 +650,16 @@ area the standard-cell area in um2 with macros left out.
      - 0
      - 350,410
      - :doc:`release_1_4`
+   * - top-run-27
+     - ``rodingite``
+     - release 1.4 repeated: commit 9a0547a from its own empty folder by ``make top-gds``; final databases identical to top-run-26's at both levels, stopped in the GDS
+     - +0.116
+     - 0
+     - +0.120
+     - 0
+     - 0
+     - 350,410
+     - :doc:`release_1_4`
 
 The RTL freeze, and the areas measured on the frozen RTL that fix the die, are recorded in
 :doc:`rtl_freeze`.

@@ -12,46 +12,49 @@ describes the design, and the Rodingite-IPU interface description its pins and r
 
 ## Status
 
-Release 1.3, **signed off at both levels**. The design has two levels: `pe`, the processing
+Release 1.4, **signed off at both levels**. The design has two levels: `pe`, the processing
 element, hardened once and placed five times, and `rodingite`, the chip with its pad ring,
-bond pads, seal ring and fill. The figures below come from top-run-24, built by `make signoff`
-from a fresh clone with an empty build folder at commit e642b89, and signed off with
-`--record`: the element as pe-signoff-17 and the chip as top-signoff-16, both SIGNOFF PASS.
-The project's own checks (`make checks`) all pass on it, with the flat clock skew at 0.476 ns.
-DRC and LVS pass with a bond pad on every pad. `make handoff` and `make bonding` were run on
-top-run-24. The release notes (`doc/release_notes.rst`) compare it with release 1.2 and give
-what is left open.
+bond pads, seal ring and fill. The figures below come from top-run-26, built by `make signoff`
+from a fresh clone with an empty build folder at commit 9a0547a, and signed off with
+`--record`: the element as pe-signoff-20 and the chip as top-signoff-18, both SIGNOFF PASS.
+The project's own checks (`make checks`) all pass on it, with the flat clock skew at 0.467 ns
+over every `core_clk` sink, the nine SRAM clock pins included. DRC and LVS pass with a bond pad
+on every pad. `make handoff` and `make bonding` were run on top-run-26. The release notes
+(`doc/release_notes.rst`) compare it with release 1.3 and give what is left open.
 
-Release 1.3 changes the RTL once since release 1.0. A host strip write that loses its
-line-buffer bank to a lockstep load now raises `lock_hold` until it is done, so a lockstep
-program that loads that bank in every cycle can no longer hold off the write and, behind it,
-`PE_HALT` and every other host command (`runs/host_write_wait.rst`). `ID` reads revision 0x02
-from eight tie cells that a metal change can rewire. Both levels carry spare cells (about 2%)
-and decap cells in the placement gaps. The areas measured on the RTL at its freeze (commit
-5a815fc) and the square die that 52% starting utilization gives are in `runs/rtl_freeze.rst`
-and the specification's Floorplan section.
+Release 1.4 makes two changes. The configuration unit holds the next packet's header for two
+cycles after it executes `PE_START`, so a `PE_STATUS` read behind the start shows the started
+elements running with their error flags clear, and element writes behind it are judged on the
+same status (`runs/pe_status_start.rst`). The element clocks its microcode SRAM from its tree
+like a register, where it had been clocked about 0.6 ns ahead of them, so that the core clock meets its skew
+over every sink (`runs/clock_sinks.rst`). `ID` reads revision 0x03 from eight tie cells that a
+metal change can rewire. Both levels carry spare cells (about 2%) and decap cells in the
+placement gaps. No metal-only change was made for this release, so no ECO script or patch of
+one stands apart from the build. The areas measured on the RTL at its freeze (commit 5a815fc)
+and the square die that 52% starting utilization gives are in `runs/rtl_freeze.rst` and the
+specification's Floorplan section.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at the slow corner, element | 8.333 ns | setup +0.066 ns, hold +0.039 ns, routed and extracted | pe-signoff-17 |
-| Core clock at the slow corner, chip | 8.333 ns | setup +0.354 ns; hold +0.176 ns in `func` and +0.164 ns in `shift` at the fast corner | top-signoff-16 |
+| Core clock at the slow corner, element | 8.333 ns | setup +0.069 ns, hold +0.045 ns, routed and extracted | pe-signoff-20 |
+| Core clock at the slow corner, chip | 8.333 ns | setup +0.116 ns; hold +0.121 ns in `func` and +0.120 ns in `shift` at the fast corner | top-signoff-18 |
 | Throughput | at most 4.0 core cycles per sample | 4.000 | bench run `workload` |
-| Cells, both levels | about 30,000 | 30,679 synthesized (top 7,544 and five elements of 4,627, sign-off's count) | top-signoff-16 and pe-signoff-17 |
-| Cells in the layout | about 2% spares, decap in the gaps | element 5,769 function, 90 spare, 6,267 decap (206 pF); top 14,922 function, 158 spare, 25,060 decap (819 pF) | pe-signoff-17 and top-run-24 |
-| Starting utilization | 52% | 51.8% element, 51.7% chip | floorplans of top-run-24 |
-| Die | square, from 52% utilization | 2,780 um | top-run-24 |
-| Chip static IR drop | 2.0% share | 0.77% (VSS), 0.70% (VDD) | top-signoff-16 |
-| Element clock insertion | 1.0 ns planned | registers 0.723 to 1.082 ns after the clock pin (705, spare flops included) | pe-signoff-17 |
-| Element static IR drop | 1.0% share | 0.029% | pe-signoff-17 |
-| Element DRC, LVS, antennas | clean | clean | pe-signoff-17 |
-| Chip DRC, LVS, antennas | clean, bond pads included | clean, 64 bond pads | top-signoff-16 |
-| Chip slew, capacitance, fanout | Liberty's limits, fanout 8 | no pin over; clock slew 100.8 ps (150 ps) at the typical corner | top-signoff-16 |
-| Power | | 122.0 mW on the bench workload (estimate: the AFE counts only its Liberty) | top-signoff-16 |
-| Flat timing across both levels | 8.333 ns, both modes, both corners | setup +0.354 ns in func at the slow corner, hold +0.079 ns at the fast corner; 8 of 8 items pass | top-run-24 and pe-signoff-17 with `make checks` |
-| Chip clock insertion and skew, flat | 3.5 ns, 0.6 ns | 2.742 ns, skew 0.476 ns over 5,361 registers | top-run-24 and pe-signoff-17 with `make checks` |
-| Scan | eight chains through every register | eight chains and the element's 696, shift through; the spare flops are left out | top-run-24 with `make checks` |
-| Bench, coverage, mutants | pass, 90%, 85% and 70% | pass at both levels | top-signoff-16 and pe-signoff-17 |
-| Repeatability | two builds from empty folders agree | shown for release 1.2 (top-run-18 and top-run-19); not repeated for release 1.3 | top-run-18, top-run-19 |
+| Cells, both levels | about 30,000 | 30,746 synthesized (top 7,611 and five elements of 4,627, sign-off's count) | top-signoff-18 and pe-signoff-20 |
+| Cells in the layout | about 2% spares, decap in the gaps | element 5,814 function, 90 spare, 6,190 decap (203 pF); top 14,966 function, 158 spare, 25,506 decap (833 pF) | pe-signoff-20 and top-run-26 |
+| Starting utilization | 52% | 51.8% element, 51.7% chip | floorplans of top-run-26 |
+| Die | square, from 52% utilization | 2,780 um | top-run-26 |
+| Chip static IR drop | 2.0% share | 0.78% (VSS), 0.70% (VDD) | top-signoff-18 |
+| Element clock insertion | 1.0 ns planned | sinks 0.728 to 1.104 ns after the clock pin (706: 705 registers, spare flops included, and the microcode SRAM at 0.855 ns) | pe-signoff-20 |
+| Element static IR drop | 1.0% share | 0.030% | pe-signoff-20 |
+| Element DRC, LVS, antennas | clean | clean | pe-signoff-20 |
+| Chip DRC, LVS, antennas | clean, bond pads included | clean, 64 bond pads | top-signoff-18 |
+| Chip slew, capacitance, fanout | Liberty's limits, fanout 8 | no pin over; clock slew 119.7 ps (150 ps) at the typical corner | top-signoff-18 |
+| Power | | 122.8 mW on the bench workload (estimate: the AFE counts only its Liberty) | top-signoff-18 |
+| Flat timing across both levels | 8.333 ns, both modes, both corners | setup +0.116 ns in func at the slow corner, hold +0.067 ns at the fast corner; 8 of 8 items pass | top-run-26 and pe-signoff-20 with `make checks` |
+| Chip clock insertion and skew, flat | 3.5 ns, 0.6 ns, every sink | 2.709 ns, skew 0.467 ns over 5,372 sinks (5,363 registers and 9 SRAM clock pins) | top-run-26 and pe-signoff-20 with `make checks` |
+| Scan | eight chains through every register | eight chains (755, 764 and 337 long) and the element's 696, shift through; the spare flops are left out | top-run-26 with `make checks` |
+| Bench, coverage, mutants | pass, 90%, 85% and 70% | pass at both levels | top-signoff-18 and pe-signoff-20 |
+| Repeatability | two builds from empty folders agree | final databases identical at both levels; the second build's GDS and sign-off not made | top-run-26, top-run-27 |
 
 ## Building and testing
 
