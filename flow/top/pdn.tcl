@@ -18,9 +18,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
 # The ring sits in the margin between the core and the pads and takes the core supply from
-# the pad pairs on every edge.
+# the pad pairs on every edge. Its TopMetal2 pair runs the length of the north and south
+# edges, so it is kept 5 um apart, the kit's space beside a TopMetal2 line wider than 5 um
+# over a run of more than 50 um (TM2.bR). TopMetal1 has no such rule.
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 8.0 -spacings 3.0 -core_offsets 4.0 -connect_to_pads
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 8.0 -spacings {3.0 5.0} -core_offsets 4.0 \
+  -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 8.0 -pitch 100.0 -offset 30.0 -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 8.0 -pitch 100.0 -offset 30.0 -extend_to_core_ring
