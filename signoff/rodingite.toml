@@ -12,6 +12,11 @@ synth = "build/rodingite/1_synth.v"
 odb = "build/rodingite/6_final.odb"
 gds = "build/rodingite/rodingite.gds"
 
+# The kit's TM2.bR shields a wide TopMetal2 line from its neighbour with the line's own edges,
+# so it misses a pair of wide lines 3 um apart. This deck checks the same space without it.
+[decks]
+own = ["signoff/rules/topmetal2_wide_space.drc"]
+
 # Pad cells at every corner
 [[corner]]
 name = "slow_1p08V_125C"
