@@ -573,6 +573,7 @@ def lockstep_starve(case, rng):
     lockstep_halt_status(case, rng)
     lockstep_shared_fill(case, rng)
     lockstep_timing(case, rng)
+    lockstep_waitrdy(case, rng)
 
 
 def byte_rounds(register, tag):
@@ -797,6 +798,103 @@ def lockstep_timing(case, rng):
     case.read(PE_STATUS)
     case.write(CTRL, 0)
     case.read(CTRL)
+    case.sync()
+
+
+# Words whose bits 1:0 name a bank, three encodings for each bank. The register-only forms
+# leave the immediate field at zero, so they name bank 0.
+BANK_WORDS = {
+    0: ["ID r9", "XOR r9, r9, r10", "LDI r9, 4096"],
+    1: ["ADDI r9, r9, 1", "SHR r9, r9, 5", "LDI r9, 1"],
+    2: ["MUL r9, r9, r10, 6", "CLIP r9, r9, 1022", "LDI r9, 2"],
+    3: ["ADDI r9, r9, -1", "SHL r9, r9, 3", "LDI r9, 65535"],
+}
+
+# Words after the WAITRDY that name a ready bank, one for each waiting bank
+AFTER_WORDS = {0: "ADDI r12, r10, 3", 1: "CLIP r12, r10, 2", 2: "ID r12", 3: "SHR r12, r10, 1"}
+
+# First word of the section's blocks in every bank, two words for each pass
+WAITRDY_WORD = 160
+
+
+def waitrdy_passes():
+    """Passes that each wait on bank B with every other bank ready. While element 0 waits,
+    the word before the WAITRDY has just left decode and the word after it sits in the
+    instruction register, so a bank number taken from either would end the wait early. In the
+    first twelve passes the word before names each other bank in turn and the word after
+    names B. In the last four the word before names B and the word after a ready bank. Every
+    pass reads its own two words of B."""
+    passes = []
+    for bank in range(4):
+        for named in range(4):
+            if named != bank:
+                others = [b for b in range(4) if b != named]
+                passes.append([bank, BANK_WORDS[named][others.index(bank)], f"LDI r12, {bank}"])
+    for bank in range(4):
+        passes.append([bank, BANK_WORDS[bank][bank % 3], AFTER_WORDS[bank]])
+    slots = [0] * 4
+    for entry in passes:
+        entry.append(WAITRDY_WORD + 2 * slots[entry[0]])
+        slots[entry[0]] += 1
+    return passes
+
+
+def waitrdy_program(num_pe, passes):
+    """One entry of six words for each pass, then a shared tail that loads two words of the
+    bank and sends their sum from every element."""
+    entries = []
+    for index, (bank, before, after, word) in enumerate(passes):
+        used = [bank_of(before), bank_of(after)]
+        entries += [f"LDI r0, {sample_address(bank, word, 0)}",
+                    f"LDI r8, {sample_address(bank, word + 1, 0)}",
+                    before, f"WAITRDY {bank}", after, "JMP tail"]
+        if used[0] == used[1] or bank not in used:
+            raise RuntimeError(f"pass {index}: words name banks {used}, waiting on {bank}")
+    tail = ["tail: LD r1, r0, 0", "LD r2, r8, 0", f"LDI r11, {num_pe}"] + ["NOP"] * 6
+    tail += ["ADD r3, r1, r2", "NOP", "NOP"] + lockstep_rounds(3, "w") + ["HALT"]
+    return "\n".join(entries + tail)
+
+
+def bank_of(source):
+    return assemble(source)[0] & 3
+
+
+def lockstep_waitrdy(case, rng):
+    """WAITRDY on a bank that the host fills while element 0 waits, with every other bank
+    ready and named by the word before or after the WAITRDY."""
+    n = case.num_pe
+    passes = waitrdy_passes()
+    case.say("WAITRDY with the words around it naming other, ready banks")
+    case.write(LB_FREE, 0xF)
+    case.write(FMT_SHIFT, 0)
+
+    # Fill every bank with old words below 64, and commit them all
+    for bank in range(4):
+        old = [rng.randrange(0, 64) for _ in range(32)]
+        case.strip(sample_address(bank, WAITRDY_WORD, 0), old, lanes4=True)
+    case.write(LB_COMMIT, 0xF)
+    case.registers(7, {9: 5, 10: 3})
+    case.program(0, waitrdy_program(n, passes))
+    case.write(CTRL, 2)
+    case.read(CTRL)
+
+    # The host frees bank B, starts the pass and refills B with words of 64 and above once
+    # element 0 waits, so that a sum loaded early is below 128.
+    for index, (bank, before, after, word) in enumerate(passes):
+        case.say(f"WAITRDY {bank} after {before}, then {after}")
+        case.write(LB_FREE, 1 << bank)
+        case.start(case.all_pe, pc=6 * index)
+        case.wait_core(60)
+        case.strip(sample_address(bank, word, 0), [rng.randrange(64, 128) for _ in range(8)],
+                   lanes4=True)
+        case.write(LB_COMMIT, 1 << bank)
+        case.wait_samples()
+    case.expect_halted()
+    case.read(STATUS)
+    case.read(PE_STATUS)
+    case.write(CTRL, 0)
+    case.read(CTRL)
+    case.write(LB_FREE, 0xF)
     case.sync()
 
 
