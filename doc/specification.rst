@@ -524,7 +524,11 @@ port and the configuration unit sit by the north pads.
 
 The supply grid runs on TopMetal1 and TopMetal2 with Metal5 straps over every SRAM. The
 element's supply pins are on TopMetal1 and the top joins them from TopMetal2. Signals use
-Metal1 to Metal5. The core supply enters through four pad pairs, one on each edge.
+Metal1 to Metal5. The core supply enters through four pad pairs, one on each edge. The core
+ring is a VDD and VSS pair of 8 um lines on each layer, 4 um outside the core. Its TopMetal2
+pair runs the whole width of the core on the north and south edges, so it is 5 um apart, the
+space that the PDK asks beside a TopMetal2 line wider than 5 um over more than 50 um (TM2.bR).
+The TopMetal1 pair is 3 um apart.
 
 Clock structure
 ~~~~~~~~~~~~~~~
