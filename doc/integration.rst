@@ -7,10 +7,10 @@ once and placed five times, and the chip ``rodingite`` holds the elements, the l
 the pad ring, the seal ring and the fill. The analog front end (AFE, ``cis_afe``) is a black
 box of 400 x 300 um whose layout comes from its own design.
 
-Release 1.4 is signed off at both levels, the element as pe-signoff-20 and the chip as
-top-signoff-18 on the chip database top-run-26, with setup +0.116 ns at the slow corner and
+Release 1.4.1 is signed off at both levels, the element as pe-signoff-21 and the chip as
+top-signoff-19 on the chip database top-run-29, with setup +0.116 ns at the slow corner and
 hold +0.120 ns at the fast corner. The project's own checks (``make checks``) pass on
-top-run-26. The figures in this guide come from these runs, and the release notes list what is
+top-run-29. The figures in this guide come from these runs, and the release notes list what is
 left open.
 
 
@@ -164,8 +164,8 @@ at 25 MHz. The chip is timed with a clock uncertainty of 0.25 ns for setup and 0
 on each clock. The ``core_clk`` insertion from its
 pad to any sink is at most 3.5 ns with a skew of 0.6 ns, over the registers and the clock pins
 of the nine SRAMs alike. Counted flat through the elements' own trees it is 2.709 ns with a
-skew of 0.467 ns over 5,372 sinks, 5,363 registers and 9 SRAMs (``make checks`` on top-run-26
-and pe-signoff-20).
+skew of 0.467 ns over 5,372 sinks, 5,363 registers and 9 SRAMs (``make checks`` on top-run-29
+and pe-signoff-21).
 
 
 Timing at the pins
@@ -204,7 +204,7 @@ with 10 pF.
 
 The host port is system-synchronous, so the host and the chip must see ``host_clk`` at their
 pins with a skew that fits in these figures. The analog pins carry no digital timing. In
-top-signoff-18 every port path of the functional mode meets these figures at the slow and the
+top-signoff-19 every port path of the functional mode meets these figures at the slow and the
 fast corner.
 
 
@@ -258,7 +258,7 @@ In test mode the host data pads feed eight scan chains and the output data pads 
      - the ``host_clk`` registers
 
 Chains 0 to 4 are 755 registers long, chains 5 and 6 764 and chain 7 337, and the element's
-own chain holds 696 of them (``make checks`` on top-run-26, whose scan shift check writes the
+own chain holds 696 of them (``make checks`` on top-run-29, whose scan shift check writes the
 lengths to ``build/checks/scan_top.log``).
 
 No chain changes clock. In the shift mode the scan inputs must change between 1 ns and 10 ns
@@ -273,7 +273,7 @@ Connection
 ~~~~~~~~~~
 
 The AFE stands in R0 flush with the east core edge, halfway up, from (2029.28, 1236.06) to
-(2429.28, 1536.06) um in die coordinates (top-run-26). Its signal pins face the core on its west
+(2429.28, 1536.06) um in die coordinates (top-run-29). Its signal pins face the core on its west
 edge and its analog and 3.3 V supply pins face the east pads.
 
 .. list-table::
@@ -380,11 +380,11 @@ levels because an element's drop adds to the top's drop at the element's supply 
    * - ``rodingite``
      - 2.0%
      - 0.78% (VSS), 0.70% (VDD)
-     - top-signoff-18
+     - top-signoff-19
    * - ``pe``
      - 1.0%
      - 0.030% (VDD), 0.027% (VSS)
-     - pe-signoff-20
+     - pe-signoff-21
 
 The drops are taken at the power of the sustained workload. The AFE's 4 mA is drawn at
 its ``VDD`` and ``VSS`` bars and is part of the top's figure. The specification gives the

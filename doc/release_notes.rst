@@ -1,6 +1,52 @@
 Rodingite-IPU release notes
 ===========================
 
+Release 1.4.1
+-------------
+
+Release 1.4.1 is the design at commit f8dd797. The chip database top-run-29 was built by ``make
+signoff`` from an empty build folder and signed off with ``--record`` at that commit as
+top-signoff-19, and the element's database in the same run as pe-signoff-21. The project's
+checks pass on it with the figures of release 1.4. ``make handoff`` and ``make bonding`` were
+run on top-run-29, and the bonding diagram came out unchanged.
+
+.. list-table:: Sign-off state
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Verdict
+     - Open
+   * - ``pe``
+     - pe-signoff-21
+     - SIGNOFF PASS
+     - none
+   * - ``rodingite``
+     - top-signoff-19
+     - SIGNOFF PASS
+     - none
+
+Changes from release 1.4:
+
+- The core ring's TopMetal2 pair is 5 um apart, where it was 3 um. It runs the width of the
+  core on the north and south edges, so at 3 um it broke the PDK's TM2.bR, 5 um of space beside
+  a TopMetal2 line wider than 5 um over more than 50 um, at (1389.84, 338.04) and (1389.84,
+  2440.26). The kit's deck runs that rule shielded and does not report the pair, so sign-off
+  passed release 1.4. The chip's DRC now also runs a deck of the project's own for the rule,
+  which gives four markers on a ring 3 um apart and none on the release
+  (``runs/topmetal2_ring.rst``). The element has no TopMetal2.
+- The bench's ``lockstep`` run ends with sixteen passes in which element 0 waits with
+  ``WAITRDY`` on a bank that the host refills, while the words before and after the
+  ``WAITRDY`` name ready banks. A ``wait_bank`` that is loaded in every cycle except the
+  ``WAITRDY``'s issue cycle now fails the run at four to seven elements, where every run passed
+  before (``runs/waitrdy_bank.rst``). The RTL is unchanged.
+
+The logic is release 1.4's, so ``ID`` still reads revision 0x03. Every figure that sign-off
+records (runs/signoff.csv) came out equal to release 1.4's at both levels: setup +0.116 ns and
++0.069 ns, hold +0.120 ns and +0.045 ns, power 122.8 mW, wire length 2.057 m, IR drop 0.78% and
+0.030%, clock slew 119.7 ps, and ``make checks`` gives skew 0.467 ns and insertion 2.709 ns
+over every sink again. The chip's routed picture is identical to release 1.4's.
+
 Release 1.4
 -----------
 
@@ -326,8 +372,19 @@ Open items
        ready bank only at a release, not when ``LB_USERS`` is narrowed
      - The model disagrees with the RTL and the specification there, so the bench cannot check
        either behaviour. The bench passes, so no case reaches them in a way that it judges.
+   * - The kit's TM2.bR
+     - 0 markers from the kit's deck on a core ring 3 um apart, 4 from the own deck (top-run-28)
+     - The kit's deck checks the rule shielded, so a wide line's own edge hides its neighbour.
+       The chip's own deck checks the rule without shielding and stands in for it. Other
+       rules of the kit's deck were not examined for the same weakness.
+   * - ``WAITRDY`` cases not in the bench
+     - a ``WAITRDY`` that a sensor line ends, and one right after a taken branch, a loop end
+       or a ``lock_hold`` bubble
+     - In the last three the word in decode before the issue is the instruction register, not
+       the word before the ``WAITRDY``. The host refills the waited bank 60 core cycles after
+       each start, so a resume much later in the wait would not be seen.
    * - Excepted endpoints
-     - 1,564 at the top (top-signoff-18), against 1,546 in release 1.3
+     - 1,564 at the top (top-signoff-19), against 1,546 in release 1.3
      - The cause of the rise was not read.
    * - Repeatability of release 1.4
      - final databases of top-run-26 and top-run-27 identical at both levels

@@ -678,7 +678,7 @@ Decoupling
 ----------
 
 At the signed-off power a cycle draws 122.8 mW / (1.2 V x 120 MHz) = 0.85 nC (run
-top-signoff-18, bench workload). The pad cells take 45.9 mW of that power, most of it from the
+top-signoff-19, bench workload). The pad cells take 45.9 mW of that power, most of it from the
 3.3 V I/O supply, so the figure bounds the core's charge from above.
 
 The slow corner is timed at 1.08 V, 120 mV under the nominal 1.2 V. The static drop may take 3%
@@ -738,19 +738,19 @@ fill in the rest.
      - 924
      - 203 pF
      - 4.53 uW
-     - pe-signoff-20
+     - pe-signoff-21
    * - ``rodingite``, own
      - 21,383
      - 4,123
      - 833 pF
      - 18.5 uW
-     - top-run-26
+     - top-run-29
    * - chip, top and five elements
      - 47,713
      - 8,743
      - 1.85 nF
      - 41.2 uW
-     - pe-signoff-20, top-run-26
+     - pe-signoff-21, top-run-29
 
 Within the 60 mV budget the 1.85 nF placed holds 111 pC, 13% of a cycle's charge. The rest of
 the burst must come from the die's own capacitance and the pads within the cycle. The decap

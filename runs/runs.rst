@@ -660,6 +660,46 @@ area the standard-cell area in um2 with macros left out.
      - 0
      - 350,410
      - :doc:`release_1_4`
+   * - top-run-28
+     - ``rodingite``
+     - power grid of commit 0762486 with the element's planned outline (die 2,680 um), streamed with the core ring 3 um and then 5 um apart; the kit's TM2.bR 0 markers on the first, the own deck 4 and 0
+     - 
+     - 
+     - 
+     - 
+     - 4, then 0
+     - 
+     - :doc:`topmetal2_ring`
+   * - pe-signoff-21
+     - ``pe``
+     - release 1.4.1: built by ``make signoff`` from an empty build folder, signed off with ``--record`` at commit f8dd797, SIGNOFF PASS; recorded figures equal pe-signoff-20's
+     - +0.069
+     - 0
+     - +0.045
+     - 0
+     - 0
+     - 109,006
+     - :doc:`topmetal2_ring`
+   * - top-run-29
+     - ``rodingite``
+     - release 1.4.1: the same build to GDS, core ring's TopMetal2 pair 5 um apart
+     - +0.116
+     - 0
+     - +0.120
+     - 0
+     - 0
+     - 350,410
+     - :doc:`topmetal2_ring`
+   * - top-signoff-19
+     - ``rodingite``
+     - release 1.4.1: full sign-off of top-run-29 with ``--record`` and the own TopMetal2 deck, SIGNOFF PASS; recorded figures equal top-signoff-18's; ``make checks`` passes; ``make handoff`` and ``make bonding`` run
+     - +0.116
+     - 0
+     - +0.120
+     - 0
+     - 0
+     - 350,410
+     - :doc:`topmetal2_ring`
 
 The RTL freeze, and the areas measured on the frozen RTL that fix the die, are recorded in
 :doc:`rtl_freeze`.

@@ -63,3 +63,45 @@ shielded. It was run by hand with KLayout on both grids of top-run-28:
      - 0
 
 The element has no TopMetal2 shapes, so its sign-off does not run the deck.
+
+Release run
+-----------
+
+The chip was laid out again with the ring 5 um apart (top-run-29, from an empty build folder)
+and signed off with ``--record`` at commit f8dd797 (top-signoff-19). The own deck ran on the
+chip's filled GDS as part of sign-off's DRC, and its report holds the TM2.bR category with no
+item::
+
+   PASS  drc          4 of 4 items passed, 1083 s
+   SIGNOFF PASS rodingite: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+and in its ``report.json``::
+
+   {"name": "own/topmetal2_wide_space", "status": "pass", "text": "1 rules ran"}
+
+Every figure that sign-off records came out equal to release 1.4's (top-signoff-18), and so did
+the cell counts of the layout and the routed picture. Signal routing stays on Metal1 to Metal5,
+so the 2 um move of the outer TopMetal2 line touches no signal wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4 (top-signoff-18)
+     - Release 1.4.1 (top-signoff-19)
+   * - TopMetal2 pair of the core ring
+     - 3 um apart, 2 markers of TM2.bR
+     - 5 um apart, none
+   * - Setup at the slow corner, hold at the fast corner
+     - +0.116 ns, +0.120 ns
+     - +0.116 ns, +0.120 ns
+   * - Static IR drop, VSS and VDD
+     - 0.78%, 0.70%
+     - 0.78%, 0.70%
+   * - Power, wire length
+     - 122.8 mW, 2.057 m
+     - 122.8 mW, 2.057 m
+
+Not run: release 1.4's chip GDS was not rebuilt here, so the two markers on it were not
+reproduced on that GDS itself. top-run-28 has the same ring at the same place in its smaller
+die, where the own deck marks the middle of each edge's gap, as the two markers do.

@@ -12,49 +12,51 @@ describes the design, and the Rodingite-IPU interface description its pins and r
 
 ## Status
 
-Release 1.4, **signed off at both levels**. The design has two levels: `pe`, the processing
+Release 1.4.1, **signed off at both levels**. The design has two levels: `pe`, the processing
 element, hardened once and placed five times, and `rodingite`, the chip with its pad ring,
-bond pads, seal ring and fill. The figures below come from top-run-26, built by `make signoff`
-from a fresh clone with an empty build folder at commit 9a0547a, and signed off with
-`--record`: the element as pe-signoff-20 and the chip as top-signoff-18, both SIGNOFF PASS.
-The project's own checks (`make checks`) all pass on it, with the flat clock skew at 0.467 ns
-over every `core_clk` sink, the nine SRAM clock pins included. DRC and LVS pass with a bond pad
-on every pad. `make handoff` and `make bonding` were run on top-run-26. The release notes
-(`doc/release_notes.rst`) compare it with release 1.3 and give what is left open.
+bond pads, seal ring and fill. The figures below come from top-run-29, built by `make signoff`
+from an empty build folder and signed off with `--record` at commit f8dd797: the element as
+pe-signoff-21 and the chip as top-signoff-19, both SIGNOFF PASS. The project's own checks
+(`make checks`) all pass on it, with the flat clock skew at 0.467 ns over every `core_clk`
+sink, the nine SRAM clock pins included. DRC and LVS pass with a bond pad on every pad.
+`make handoff` and `make bonding` were run on top-run-29. The release notes
+(`doc/release_notes.rst`) compare it with release 1.4 and give what is left open.
 
-Release 1.4 makes two changes. The configuration unit holds the next packet's header for two
-cycles after it executes `PE_START`, so a `PE_STATUS` read behind the start shows the started
-elements running with their error flags clear, and element writes behind it are judged on the
-same status (`runs/pe_status_start.rst`). The element clocks its microcode SRAM from its tree
-like a register, where it had been clocked about 0.6 ns ahead of them, so that the core clock meets its skew
-over every sink (`runs/clock_sinks.rst`). `ID` reads revision 0x03 from eight tie cells that a
-metal change can rewire. Both levels carry spare cells (about 2%) and decap cells in the
-placement gaps. No metal-only change was made for this release, so no ECO script or patch of
-one stands apart from the build. The areas measured on the RTL at its freeze (commit 5a815fc)
-and the square die that 52% starting utilization gives are in `runs/rtl_freeze.rst` and the
+Release 1.4.1 keeps release 1.4's logic and changes the core ring, whose TopMetal2 pair is now
+5 um apart, the PDK's space beside a TopMetal2 line wider than 5 um over more than 50 um
+(TM2.bR). The kit's deck as sign-off runs it does not report that space, so the chip's DRC also
+runs a deck of the project's own for it (`runs/topmetal2_ring.rst`). Every figure that sign-off
+records equals release 1.4's, and `ID` still reads revision 0x03, from eight tie cells that a
+metal change can rewire. The configuration unit holds the next packet's header for two cycles
+after it executes `PE_START`, so a `PE_STATUS` read behind the start shows the started elements
+running (`runs/pe_status_start.rst`), and the element clocks its microcode SRAM from its tree
+like a register (`runs/clock_sinks.rst`). Both levels carry spare cells (about 2%) and decap
+cells in the placement gaps. No metal-only change was made, so no ECO script or patch of one
+stands apart from the build. The areas measured on the RTL at its freeze (commit 5a815fc) and
+the square die that 52% starting utilization gives are in `runs/rtl_freeze.rst` and the
 specification's Floorplan section.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at the slow corner, element | 8.333 ns | setup +0.069 ns, hold +0.045 ns, routed and extracted | pe-signoff-20 |
-| Core clock at the slow corner, chip | 8.333 ns | setup +0.116 ns; hold +0.121 ns in `func` and +0.120 ns in `shift` at the fast corner | top-signoff-18 |
+| Core clock at the slow corner, element | 8.333 ns | setup +0.069 ns, hold +0.045 ns, routed and extracted | pe-signoff-21 |
+| Core clock at the slow corner, chip | 8.333 ns | setup +0.116 ns; hold +0.121 ns in `func` and +0.120 ns in `shift` at the fast corner | top-signoff-19 |
 | Throughput | at most 4.0 core cycles per sample | 4.000 | bench run `workload` |
-| Cells, both levels | about 30,000 | 30,746 synthesized (top 7,611 and five elements of 4,627, sign-off's count) | top-signoff-18 and pe-signoff-20 |
-| Cells in the layout | about 2% spares, decap in the gaps | element 5,814 function, 90 spare, 6,190 decap (203 pF); top 14,966 function, 158 spare, 25,506 decap (833 pF) | pe-signoff-20 and top-run-26 |
-| Starting utilization | 52% | 51.8% element, 51.7% chip | floorplans of top-run-26 |
-| Die | square, from 52% utilization | 2,780 um | top-run-26 |
-| Chip static IR drop | 2.0% share | 0.78% (VSS), 0.70% (VDD) | top-signoff-18 |
-| Element clock insertion | 1.0 ns planned | sinks 0.728 to 1.104 ns after the clock pin (706: 705 registers, spare flops included, and the microcode SRAM at 0.855 ns) | pe-signoff-20 |
-| Element static IR drop | 1.0% share | 0.030% | pe-signoff-20 |
-| Element DRC, LVS, antennas | clean | clean | pe-signoff-20 |
-| Chip DRC, LVS, antennas | clean, bond pads included | clean, 64 bond pads | top-signoff-18 |
-| Chip slew, capacitance, fanout | Liberty's limits, fanout 8 | no pin over; clock slew 119.7 ps (150 ps) at the typical corner | top-signoff-18 |
-| Power | | 122.8 mW on the bench workload (estimate: the AFE counts only its Liberty) | top-signoff-18 |
-| Flat timing across both levels | 8.333 ns, both modes, both corners | setup +0.116 ns in func at the slow corner, hold +0.067 ns at the fast corner; 8 of 8 items pass | top-run-26 and pe-signoff-20 with `make checks` |
-| Chip clock insertion and skew, flat | 3.5 ns, 0.6 ns, every sink | 2.709 ns, skew 0.467 ns over 5,372 sinks (5,363 registers and 9 SRAM clock pins) | top-run-26 and pe-signoff-20 with `make checks` |
-| Scan | eight chains through every register | eight chains (755, 764 and 337 long) and the element's 696, shift through; the spare flops are left out | top-run-26 with `make checks` |
-| Bench, coverage, mutants | pass, 90%, 85% and 70% | pass at both levels | top-signoff-18 and pe-signoff-20 |
-| Repeatability | two builds from empty folders agree | final databases identical at both levels; the second build's GDS and sign-off not made | top-run-26, top-run-27 |
+| Cells, both levels | about 30,000 | 30,746 synthesized (top 7,611 and five elements of 4,627, sign-off's count) | top-signoff-19 and pe-signoff-21 |
+| Cells in the layout | about 2% spares, decap in the gaps | element 5,814 function, 90 spare, 6,190 decap (203 pF); top 14,966 function, 158 spare, 25,506 decap (833 pF) | pe-signoff-21 and top-run-29 |
+| Starting utilization | 52% | 51.8% element, 51.7% chip | floorplans of top-run-29 |
+| Die | square, from 52% utilization | 2,780 um | top-run-29 |
+| Chip static IR drop | 2.0% share | 0.78% (VSS), 0.70% (VDD) | top-signoff-19 |
+| Element clock insertion | 1.0 ns planned | sinks 0.728 to 1.104 ns after the clock pin (706: 705 registers, spare flops included, and the microcode SRAM at 0.855 ns) | pe-signoff-21 |
+| Element static IR drop | 1.0% share | 0.030% | pe-signoff-21 |
+| Element DRC, LVS, antennas | clean | clean | pe-signoff-21 |
+| Chip DRC, LVS, antennas | clean, bond pads included | clean, 64 bond pads; the own TopMetal2 deck clean too | top-signoff-19 |
+| Chip slew, capacitance, fanout | Liberty's limits, fanout 8 | no pin over; clock slew 119.7 ps (150 ps) at the typical corner | top-signoff-19 |
+| Power | | 122.8 mW on the bench workload (estimate: the AFE counts only its Liberty) | top-signoff-19 |
+| Flat timing across both levels | 8.333 ns, both modes, both corners | setup +0.116 ns in func at the slow corner, hold +0.067 ns at the fast corner; 8 of 8 items pass | top-run-29 and pe-signoff-21 with `make checks` |
+| Chip clock insertion and skew, flat | 3.5 ns, 0.6 ns, every sink | 2.709 ns, skew 0.467 ns over 5,372 sinks (5,363 registers and 9 SRAM clock pins) | top-run-29 and pe-signoff-21 with `make checks` |
+| Scan | eight chains through every register | eight chains (755, 764 and 337 long) and the element's 696, shift through; the spare flops are left out | top-run-29 with `make checks` |
+| Bench, coverage, mutants | pass, 90%, 85% and 70% | pass at both levels | top-signoff-19 and pe-signoff-21 |
+| Repeatability | two builds from empty folders agree | REPEAT |
 
 ## Building and testing
 
@@ -72,7 +74,10 @@ the early sign-off on both levels. It takes about five minutes on four threads.
 `make signoff-pe` and `make signoff-top` build a level to GDS and run the whole sign-off, and
 `make checks` runs the project's own checks beside it (scan shift, four-state reset, flat
 timing, clock insertion and the targets that sign-off does not measure). `make help` lists the
-rest. Results go to `build/`, which is best made a link to a folder outside the checkout.
+rest. The kit's DRC deck checks TM2.bR (space beside a wide TopMetal2 line) shielded, and that
+misses two wide lines side by side, so the chip's sign-off configuration adds the project's own
+deck for the rule (`signoff/rules/topmetal2_wide_space.drc`), which sign-off runs with its DRC.
+Results go to `build/`, which is best made a link to a folder outside the checkout.
 The chip's stages run on eight threads (`TOP_THREADS`) and the element's on four
 (`THREADS`), each pinned, because a stage repeats exactly only at a fixed thread count.
 
