@@ -8,7 +8,8 @@ Release 1.4.1 is the design at commit f8dd797. The chip database top-run-29 was 
 signoff`` from an empty build folder and signed off with ``--record`` at that commit as
 top-signoff-19, and the element's database in the same run as pe-signoff-21. The project's
 checks pass on it with the figures of release 1.4. ``make handoff`` and ``make bonding`` were
-run on top-run-29, and the bonding diagram came out unchanged.
+run on top-run-29 and on top-run-30, the second build below, whose hand-off manifest names
+commit f8dd797 with 27 views. The bonding diagram came out unchanged.
 
 .. list-table:: Sign-off state
    :header-rows: 1
@@ -46,6 +47,12 @@ records (runs/signoff.csv) came out equal to release 1.4's at both levels: setup
 +0.069 ns, hold +0.120 ns and +0.045 ns, power 122.8 mW, wire length 2.057 m, IR drop 0.78% and
 0.030%, clock slew 119.7 ps, and ``make checks`` gives skew 0.467 ns and insertion 2.709 ns
 over every sink again. The chip's routed picture is identical to release 1.4's.
+
+A second build of commit f8dd797 from a fresh clone with an empty build folder (top-run-30)
+gave final databases identical to top-run-29's at both levels, and a chip GDS that differs only
+in 331 BGNLIB and BGNSTR date records. Its sign-off against the recorded figures passed at both
+levels (pe-signoff-22, record 17 of 17, and top-signoff-20, record 18 of 18), and so did
+``make checks``.
 
 Release 1.4
 -----------
@@ -386,6 +393,3 @@ Open items
    * - Excepted endpoints
      - 1,564 at the top (top-signoff-19), against 1,546 in release 1.3
      - The cause of the rise was not read.
-   * - Repeatability of release 1.4
-     - final databases of top-run-26 and top-run-27 identical at both levels
-     - The second build was stopped before its GDS, so its GDS and sign-off were not compared.

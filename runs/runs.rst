@@ -700,6 +700,36 @@ area the standard-cell area in um2 with macros left out.
      - 0
      - 350,410
      - :doc:`topmetal2_ring`
+   * - pe-signoff-22
+     - ``pe``
+     - release 1.4.1 repeated: commit f8dd797 from a fresh clone and an empty build folder by ``make signoff``, SIGNOFF PASS, record 17 of 17; final database identical to pe-signoff-21's
+     - +0.069
+     - 0
+     - +0.045
+     - 0
+     - 0
+     - 109,006
+     - :doc:`topmetal2_ring`
+   * - top-run-30
+     - ``rodingite``
+     - release 1.4.1 repeated: the same build to GDS; final database identical to top-run-29's, GDS differs only in 331 date records; ``make handoff`` (27 views, commit f8dd797) and ``make bonding`` (unchanged) run
+     - +0.116
+     - 0
+     - +0.120
+     - 0
+     - 0
+     - 350,410
+     - :doc:`topmetal2_ring`
+   * - top-signoff-20
+     - ``rodingite``
+     - release 1.4.1 repeated: full sign-off of top-run-30 against the recorded figures, SIGNOFF PASS, record 18 of 18; ``make checks`` passes
+     - +0.116
+     - 0
+     - +0.120
+     - 0
+     - 0
+     - 350,410
+     - :doc:`topmetal2_ring`
 
 The RTL freeze, and the areas measured on the frozen RTL that fix the die, are recorded in
 :doc:`rtl_freeze`.

@@ -105,3 +105,19 @@ so the 2 um move of the outer TopMetal2 line touches no signal wire.
 Not run: release 1.4's chip GDS was not rebuilt here, so the two markers on it were not
 reproduced on that GDS itself. top-run-28 has the same ring at the same place in its smaller
 die, where the own deck marks the middle of each edge's gap, as the two markers do.
+
+Second build
+------------
+
+Commit f8dd797 was built again by ``make signoff`` from a fresh clone with an empty build
+folder (top-run-30). Its final databases are identical to top-run-29's at both levels, and its
+chip GDS differs only in 331 BGNLIB and BGNSTR date records (a record-by-record compare outside
+the repository). Its sign-off against the recorded figures passed::
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS pe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS rodingite: 31 passed; not applicable: frozen, rebuilt, faults
+
+``make checks`` passed on it too (flat timing 8 of 8, clock insertion and skew, scan shift,
+four-state, targets 11 of 11).

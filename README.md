@@ -19,7 +19,8 @@ from an empty build folder and signed off with `--record` at commit f8dd797: the
 pe-signoff-21 and the chip as top-signoff-19, both SIGNOFF PASS. The project's own checks
 (`make checks`) all pass on it, with the flat clock skew at 0.467 ns over every `core_clk`
 sink, the nine SRAM clock pins included. DRC and LVS pass with a bond pad on every pad.
-`make handoff` and `make bonding` were run on top-run-29. The release notes
+`make handoff` and `make bonding` were run on top-run-29 and on top-run-30, a second build from a
+fresh clone whose hand-off manifest names commit f8dd797. The release notes
 (`doc/release_notes.rst`) compare it with release 1.4 and give what is left open.
 
 Release 1.4.1 keeps release 1.4's logic and changes the core ring, whose TopMetal2 pair is now
@@ -56,7 +57,7 @@ specification's Floorplan section.
 | Chip clock insertion and skew, flat | 3.5 ns, 0.6 ns, every sink | 2.709 ns, skew 0.467 ns over 5,372 sinks (5,363 registers and 9 SRAM clock pins) | top-run-29 and pe-signoff-21 with `make checks` |
 | Scan | eight chains through every register | eight chains (755, 764 and 337 long) and the element's 696, shift through; the spare flops are left out | top-run-29 with `make checks` |
 | Bench, coverage, mutants | pass, 90%, 85% and 70% | pass at both levels | top-signoff-19 and pe-signoff-21 |
-| Repeatability | two builds from empty folders agree | REPEAT |
+| Repeatability | two builds from empty folders agree | final databases identical at both levels, GDS identical but for date records, every recorded figure equal | top-run-29, top-run-30 (fresh clone, top-signoff-20 and pe-signoff-22) |
 
 ## Building and testing
 
